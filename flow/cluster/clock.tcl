@@ -72,6 +72,53 @@ foreach column {0 1 2 3} {
   }
 }
 
+# clock gates by column
+# A gate whose registers stand in more than one column gets a copy in each further column, beside its registers and
+# fed from that column's tap, so that no gated tree crosses the spine. Each copy takes the gate's own enables.
+set copies 0
+foreach column [dict keys $spine_sinks] {
+  foreach iterm [dict get $spine_sinks $column] {
+    set gate [$iterm getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set gated [[$gate findITerm GCLK] getNet]
+    set groups {}
+    foreach load [$gated getITerms] {
+      if {[$load isInputSignal]} {
+        lassign [[$load getInst] getLocation] x y
+        dict lappend groups [nearest_column [ord::dbu_to_microns $x]] $load
+      }
+    }
+    dict for {other loads} $groups {
+      if {$other == $column} {
+        continue
+      }
+      set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_column_$other"]
+      foreach pin {ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_column_$other"]
+      $net setSigType CLOCK
+      [$copy findITerm GCLK] connect $net
+      set x 0
+      set y 0
+      foreach load $loads {
+        lassign [[$load getInst] getLocation] load_x load_y
+        incr x $load_x
+        incr y $load_y
+        $load disconnect
+        $load connect $net
+      }
+      $copy setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+      $copy setPlacementStatus PLACED
+      dict lappend spine_sinks $other [$copy findITerm CLK]
+      incr copies
+    }
+  }
+}
+puts "clock gates copied into further columns: $copies"
+
 # clock buffers
 proc clock_buffer {name master x y input} {
   set block [ord::get_db_block]
@@ -111,7 +158,7 @@ set net [clock_buffer clock_spine_west $trunk_master $channel_x $centre_y $net]
 lappend trunk_nets $net
 set net [clock_buffer clock_feed $trunk_master [gap_x 0] [expr {$centre_y + 2.0}] $net]
 lappend trunk_nets $net
-set root [clock_buffer clock_centre BUFx24_ASAP7_75t_L [gap_x 1] $centre_y $net]
+set root [clock_buffer clock_centre $trunk_master [gap_x 1] $centre_y $net]
 lappend trunk_nets $root
 set branches [list [clock_buffer clock_branch_west $trunk_master [gap_x 0] [expr {$centre_y - 2.0}] $root] \
                    [clock_buffer clock_branch_east $trunk_master [gap_x 2] $centre_y $root]]
@@ -223,11 +270,11 @@ join_strip
 detailed_placement -max_displacement {100 50}
 
 # balance
-# Every leaf net of the register trees, and every lane's flops, is brought to one arrival: the later of the lanes'
-# latest mean flop arrival (clock pin plus the lane's own mean insertion) and the 80th percentile of the leaves, as
-# the tree first stands. Early leaves get a buffer after their driver, early lanes one ahead of their column's two
-# lane buffers, a pass at a time. The gated branches, one clock gate and its tree deeper than the free ones, set the
-# percentile.
+# Every leaf net of the register trees, and every column's lanes, is brought to the lanes' latest mean flop arrival
+# (clock pin plus the lane's own mean insertion) as the tree first stands, since holding the lanes back would add
+# to their insertion, already the largest. Early leaves get a buffer after their driver and early lanes one ahead of
+# their column's two lane buffers, a pass at a time. A leaf net can also drive buffers of the tree below it, so the
+# delay buffer takes only the net's registers and memories, or the branches below would slip a buffer a pass.
 source flow/cluster/clock_report.tcl
 lassign [lane_insertion] lane_min lane_max
 set lane_mean [expr {($lane_min + $lane_max) / 2.0}]
@@ -273,14 +320,21 @@ for {set pass 0} {$pass < 12} {incr pass} {
   set lanes [lane_arrivals]
   set sorted [lsort -real [dict values $leaves]]
   if {$pass == 0} {
-    set target [expr {max([tcl::mathfunc::max {*}[dict values $lanes]], [lindex $sorted [expr {int(0.8 * [llength $sorted])}]])}]
+    set target [tcl::mathfunc::max {*}[dict values $lanes]]
   }
   puts [format "balance pass %d: leaves %.1f to %.1f ps, lanes %s, target %.1f ps" $pass [lindex $sorted 0] \
     [lindex $sorted end] [lmap value [dict values $lanes] {format %.1f $value}] $target]
   set inserted 0
   dict for {name arrival} $leaves {
     if {$arrival < $target - 10.0} {
-      insert_buffer -buffer_cell $delay_master -net $name -buffer_name clock_balance_${pass}_$inserted
+      set sinks {}
+      foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        if {[regexp {^(SDF|DLL|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+          lappend sinks [get_full_name $pin]
+        }
+      }
+      insert_buffer -buffer_cell $delay_master -net $name -load_pins $sinks \
+        -buffer_name clock_balance_${pass}_$inserted
       incr inserted
     }
   }
@@ -305,7 +359,8 @@ for {set pass 0} {$pass < 12} {incr pass} {
 # memories ahead of the registers
 # A memory holds its inputs for 50 ps, which would take some six hold buffers on each of its 140 inputs. Its clock is
 # therefore taken from the net of its column's register tree that arrives nearest to 80 ps before the registers,
-# which the read paths gain and the short write and address paths can spare.
+# which the read paths gain and the short write and address paths can spare. A buffer beside that net's driver
+# feeds the memory, so that the memory's pin and wire don't slow the registers below the net.
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
@@ -334,14 +389,16 @@ foreach iterm $memory_pins {
         set distance [ord::dbu_to_microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]]
         set cost [expr {abs($arrival + 15.0 - ($target - $memory_lead)) + 0.3 * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
-          set best [list $cost $net]
+          set best [list $cost $net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         }
       }
     }
   }
-  $iterm connect [lindex $best 1]
-  puts "[[$iterm getInst] getName] clocked from [[lindex $best 1] getName]"
+  lassign $best cost net x y
+  $iterm connect [clock_buffer clock_memory_[llength $clock_buffers] BUFx12f_ASAP7_75t_L $x $y $net]
+  puts "[[$iterm getInst] getName] clocked from [$net getName]"
 }
+global_connect
 
 join_strip
 detailed_placement -max_displacement {100 50}

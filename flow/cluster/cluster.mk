@@ -1,5 +1,6 @@
 .PHONY: cluster-synth cluster-abstract cluster-floorplan cluster-macros cluster-grid cluster-scan cluster-place \
-  cluster-clock cluster-timing cluster-groute cluster-route cluster-final cluster-gds cluster-bumps cluster-drop \
+  cluster-clock cluster-timing cluster-groute cluster-route cluster-final cluster-gds cluster-routed-picture \
+  cluster-bumps cluster-drop \
   cluster-early cluster-early-placed cluster-picture
 
 CLUSTER         := build/rnm_cluster
@@ -70,9 +71,9 @@ $(eval $(call cluster_step,floorplan,$(CLUSTER)/synth.sig $(LANE_VIEWS)/abstract
 $(eval $(call cluster_step,macros,$(CLUSTER)/floorplan.sig))
 $(eval $(call cluster_step,grid,$(CLUSTER)/macros.sig))
 $(eval $(call cluster_step,scan,$(CLUSTER)/grid.sig flow/common/scan_swap.tcl))
-$(eval $(call cluster_step,global_place,$(CLUSTER)/scan.sig flow/cluster/strip.tcl))
+$(eval $(call cluster_step,global_place,$(CLUSTER)/scan.sig flow/cluster/strip.tcl flow/cluster/clock_report.tcl))
 $(eval $(call cluster_step,detail_place,$(CLUSTER)/global_place.sig))
-$(eval $(call cluster_step,repair,$(CLUSTER)/detail_place.sig flow/cluster/report.tcl))
+$(eval $(call cluster_step,repair,$(CLUSTER)/detail_place.sig flow/cluster/report.tcl flow/cluster/clock_report.tcl))
 
 $(CLUSTER)/floorplan/2_1_floorplan.odb: $(CLUSTER)/floorplan.sig | $(CLUSTER)/synth/1_synth.v $(CLUSTER_LANE_LEF)
 	$(call cluster_stage,flow/cluster/floorplan.tcl,2_1_floorplan)
@@ -99,7 +100,7 @@ cluster-place: $(CLUSTER)/place/3_place.odb
 # clock tree, repair after the tree, routing and fill
 $(eval $(call cluster_step,clock,$(CLUSTER)/repair.sig flow/cluster/clock_report.tcl flow/cluster/strip.tcl))
 $(eval $(call cluster_step,timing,$(CLUSTER)/clock.sig flow/cluster/strip.tcl flow/cluster/clock_report.tcl))
-$(eval $(call cluster_step,groute,$(CLUSTER)/timing.sig flow/cluster/clock_report.tcl))
+$(eval $(call cluster_step,groute,$(CLUSTER)/timing.sig flow/cluster/clock_report.tcl flow/cluster/strip.tcl))
 $(eval $(call cluster_step,droute,$(CLUSTER)/groute.sig))
 $(eval $(call cluster_step,finish,$(CLUSTER)/droute.sig flow/cluster/clock_report.tcl))
 
@@ -140,6 +141,10 @@ $(CLUSTER)/final/6_final.gds: $(CLUSTER)/gds.sig | $(CLUSTER)/final/6_final.odb
 	  2>&1 | tee $(CLUSTER)/logs/6_gds.log
 
 cluster-gds: $(CLUSTER)/final/6_final.gds
+
+cluster-routed-picture: $(CLUSTER)/final/6_final.gds
+	klayout -b -rd gds=$< -rd png=runs/rnm_cluster_routed.png -rd width=1000 -rd height_ratio=0.523 \
+	  -r flow/cluster/routed_picture.py
 
 # bumps and the flow's own drop analysis
 # The bump script rewrites the two source lines of signoff/rnm_cluster.toml. The lane views carry no power, so the

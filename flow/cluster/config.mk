@@ -35,7 +35,7 @@ export BUMP_PAD       = 16.0
 # routing
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
 export PLACE_DENSITY = 0.45

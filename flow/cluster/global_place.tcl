@@ -10,6 +10,14 @@ set_dont_use [get_lib_cells $::env(DONT_USE)]
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
+# planned clock latency
+# The lane views carry the lane's own insertion in their arcs, so ahead of the tree every other clock pin is given
+# the lane's mean insertion, where the tree will put it.
+source flow/cluster/clock_report.tcl
+lassign [lane_insertion] lane_min lane_max
+set_clock_latency [expr {($lane_min + $lane_max) / 2.0}] [get_clocks clk]
+set_clock_latency 0 [get_pins -of_objects [get_cells -filter "ref_name == rnm_lane"] -filter "name == clk"]
+
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -2,6 +2,10 @@ source flow/cluster/open.tcl
 set cluster $::env(CLUSTER_DIR)
 read_db $cluster/place/3_place.odb
 read_sdc constraints/func/rnm_cluster.sdc
+source flow/cluster/clock_report.tcl
+lassign [lane_insertion] lane_min lane_max
+set_clock_latency [expr {($lane_min + $lane_max) / 2.0}] [get_clocks clk]
+set_clock_latency 0 [get_pins -of_objects [get_cells -filter "ref_name == rnm_lane"] -filter "name == clk"]
 source $platform/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
