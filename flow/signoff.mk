@@ -1,13 +1,14 @@
 .PHONY: signoff signoff-lane signoff-cluster
 
 SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 8
 
 # whole sign-off runs
 signoff-lane: $(LANE)/final.gds
-	signoff run signoff/rnm_lane.toml --out $(SIGNOFF_OUT)/rnm_lane
+	signoff run signoff/rnm_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rnm_lane
 
 signoff-cluster: $(CLUSTER)/final/6_final.gds
-	signoff run signoff/rnm_cluster.toml --out $(SIGNOFF_OUT)/rnm_cluster
+	signoff run signoff/rnm_cluster.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rnm_cluster
 
 # every level from its sources to GDS, then the command and the project's own checks
 # The cluster takes the routed lane's views. Each step runs even when an earlier check fails, so one pass lists every
