@@ -52,3 +52,13 @@ mutants, power and ir, and gave SIGNOFF FAIL on two rows of the pending list::
 
 Neither is a fault of the layout. The lane's utilization is inside its band by 0.1 point, and the 2,575 hold
 buffers on the scan links (a QN drives the next SI directly) remain the largest share of the growth after placement.
+
+Two more whole runs were made on the same database. The first, with ``--record``, wrote the lane's 16 figures to
+``runs/signoff.csv`` and failed only on its pending row, which was then removed. The second
+(``signoff run signoff/rnm_lane.toml -j 4 --out build/signoff/rnm_lane``) passed every check::
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS rnm_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The lane is signed off at its own level on this database. Its bench runs took 51 s, against the 40 s that the
+command counts as slow for gatesim and mutants.

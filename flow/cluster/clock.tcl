@@ -276,25 +276,10 @@ detailed_placement -max_displacement {100 50}
 # their column's two lane buffers, a pass at a time. A leaf net can also drive buffers of the tree below it, so the
 # delay buffer takes only the net's registers and memories, or the branches below would slip a buffer a pass.
 source flow/cluster/clock_report.tcl
+source flow/cluster/clock_leaves.tcl
 lassign [lane_insertion] lane_min lane_max
 set lane_mean [expr {($lane_min + $lane_max) / 2.0}]
 set_propagated_clock [all_clocks]
-
-proc leaf_arrivals {} {
-  set sums {}
-  foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock == 1"] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL" || ![regexp {^(SDF|DLL|fakeram)} [[[$iterm getInst] getMaster] getName]]} {
-      continue
-    }
-    set clocks [get_property $pin clocks]
-    if {![llength $clocks] || [get_full_name [lindex $clocks 0]] ne "clk"} {
-      continue
-    }
-    dict lappend sums [[$iterm getNet] getName] [get_property $pin arrival_max_rise]
-  }
-  dict map {net values} $sums {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}
-}
 
 proc lane_arrivals {} {
   set found {}

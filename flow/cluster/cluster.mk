@@ -7,7 +7,8 @@ CLUSTER         := build/rnm_cluster
 CLUSTER_CONFIG  := flow/cluster/config.mk
 CLUSTER_RTL     ?= $(shell jq -r '.files[]' design.json)
 CLUSTER_SDC     := constraints/func/rnm_cluster.sdc constraints/scan_shift/rnm_cluster.sdc
-CLUSTER_THREADS ?= 4
+CLUSTER_THREADS ?= 8
+CLUSTER_ROUTE_THREADS ?= 12
 
 # Settings that the platform overwrites are passed on the command line. DFFHQx4 has no scan twin.
 CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -98,9 +99,10 @@ cluster-scan: $(CLUSTER)/place/3_1_scan.odb
 cluster-place: $(CLUSTER)/place/3_place.odb
 
 # clock tree, repair after the tree, routing and fill
-$(eval $(call cluster_step,clock,$(CLUSTER)/repair.sig flow/cluster/clock_report.tcl flow/cluster/strip.tcl))
+$(eval $(call cluster_step,clock,$(CLUSTER)/repair.sig flow/cluster/clock_report.tcl flow/cluster/clock_leaves.tcl flow/cluster/strip.tcl))
 $(eval $(call cluster_step,timing,$(CLUSTER)/clock.sig flow/cluster/strip.tcl flow/cluster/clock_report.tcl))
-$(eval $(call cluster_step,groute,$(CLUSTER)/timing.sig flow/cluster/clock_report.tcl flow/cluster/strip.tcl))
+$(eval $(call cluster_step,groute,$(CLUSTER)/timing.sig flow/cluster/clock_report.tcl flow/cluster/clock_leaves.tcl \
+  flow/cluster/clock_trim.tcl flow/cluster/route_setup.tcl flow/cluster/strip.tcl))
 $(eval $(call cluster_step,droute,$(CLUSTER)/groute.sig))
 $(eval $(call cluster_step,finish,$(CLUSTER)/droute.sig flow/cluster/clock_report.tcl))
 
@@ -109,9 +111,10 @@ $(CLUSTER)/cts/4_1_clock.odb: $(CLUSTER)/clock.sig | $(CLUSTER)/place/3_place.od
 $(CLUSTER)/cts/4_2_timing.odb: $(CLUSTER)/timing.sig | $(CLUSTER)/cts/4_1_clock.odb
 	$(call cluster_stage,flow/cluster/timing.tcl,4_2_timing)
 $(CLUSTER)/route/5_1_groute.odb: $(CLUSTER)/groute.sig | $(CLUSTER)/cts/4_2_timing.odb
+	$(call cluster_stage,flow/cluster/clock_trim.tcl,5_0_trim)
 	$(call cluster_stage,flow/cluster/groute.tcl,5_1_groute)
 $(CLUSTER)/route/5_2_route.odb: $(CLUSTER)/droute.sig | $(CLUSTER)/route/5_1_groute.odb
-	$(call cluster_stage,flow/cluster/droute.tcl,5_2_droute)
+	$(call cluster_stage,flow/cluster/droute.tcl,5_2_droute,THREADS=$(CLUSTER_ROUTE_THREADS))
 $(CLUSTER)/final/6_final.odb: $(CLUSTER)/finish.sig | $(CLUSTER)/route/5_2_route.odb
 	$(call cluster_stage,flow/cluster/finish.tcl,6_finish)
 

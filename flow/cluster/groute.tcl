@@ -1,25 +1,7 @@
 source flow/cluster/open.tcl
 set cluster $::env(CLUSTER_DIR)
-read_db $cluster/cts/4_2_timing.odb
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M6
-set ::clock_tree_built 1
-read_sdc constraints/func/rnm_cluster.sdc
-set_propagated_clock [all_clocks]
-set_dont_use [get_lib_cells $::env(DONT_USE)]
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-
-# layers and capacities
-# The router blocks the top signal layer over a block whose obstructions reach the layer below it, which would close
-# M7 over the lanes, the only way across them. Its layer range therefore ends at M8, whose capacity is taken away, so
-# M8 and M9 keep power only. Clock nets between buffers start at M4: held to M6 and M7, the 1,400 short nets of the
-# register trees overflowed those layers in the spine. The trunk's layers are reported below. M6 and M7 have twice the lower layers' pitch and lose a twentieth to the derating,
-# not a quarter.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-M8 -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-M5 0.25
-set_global_routing_layer_adjustment M6-$::env(MAX_ROUTING_LAYER) 0.05
-set_global_routing_layer_adjustment M8 1.0
+read_db $cluster/route/5_0_trim.odb
+source flow/cluster/route_setup.tcl
 
 file mkdir $cluster/reports
 global_route -congestion_iterations 30 -congestion_report_file $cluster/reports/congestion.rpt -verbose
@@ -40,6 +22,13 @@ reroute
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+reroute
+
+# The hold buffers and the rerouted nets move setup and slew again, so a last round repairs both with less margin.
+estimate_parasitics -global_routing
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 reroute
 check_placement -verbose
 
