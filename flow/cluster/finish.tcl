@@ -4,14 +4,14 @@ read_db $cluster/route/5_2_route.odb
 
 # fill
 # Plain fillers only, because decaps placed after routing can come too close to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+filler_placement [concat {*}[lmap vt {L R SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
 check_placement -verbose
 global_connect
 
 # The database and the DEF are written ahead of extraction, which drops the router's patches.
 write_db $cluster/final/6_final.odb
 write_def $cluster/final/6_final.def
-write_verilog -remove_cells [find_physical_only_masters] $cluster/final/6_final.v
+write_verilog $cluster/final/6_final.v
 
 # extracted timing, both corners
 # The rules have one corner, so both timing corners read the same parasitics.
