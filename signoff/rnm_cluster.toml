@@ -79,10 +79,16 @@ lib = { slow = "build/rnm_cluster/lane/rnm_lane_slow.lib", typical = "build/rnm_
 gds = "build/rnm_lane/final.gds"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "rnm_lane/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop for its scan twin and stitches nine chains, with lockup latches ahead of each lane"
+reason = "the flow swaps every flop for its scan twin and stitches nine chains, with lockup latches ahead of each lane, whose scan inputs are tied low until then and unread while scan_en is low"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst[0]", "ahb_hburst[1]", "ahb_hburst[2]",
+  "ahb_hprot[0]", "ahb_hprot[1]", "ahb_hprot[2]", "ahb_hprot[3]"]
+reason = "the slave takes word transfers, treats sequential and non-sequential alike, serves bursts as single transfers and ignores protection"
 
 [[allow]]
 what = "latch"
