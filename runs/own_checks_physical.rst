@@ -57,7 +57,36 @@ Flat timing
    ``report.json``). Any negative slack fails, as does a missing figure. A register clock pin that misses an edge of
    its clock also fails the session, because it would leave the register out of the figures without a word.
 
-Results on the current databases
+Results on the routed databases
+-------------------------------
+
+Taken on lane route 3 and cluster route 3, each with its whole sign-off run (``build/signoff/rnm_lane``,
+``build/signoff/rnm_cluster``), by ``make check-slvt check-utilization check-channels check-clock-tree``.
+
+================  ================================================  ==========================================  ======
+check             database                                          figure                                      result
+================  ================================================  ==========================================  ======
+SLVT, lane        ``build/rnm_lane/final.odb``                      20 of 33,020 cells (0.06 %)                 pass
+SLVT, cluster     ``build/rnm_cluster/final/6_final.odb``           708 of 29,672 cells (2.39 %)                pass
+SLVT, flat        both of the above                                 868 of 293,832 cells (0.30 %)               info
+utilization       ``build/rnm_lane/final.odb``                      59.89 % (4,491.2 logic, 31.1 taps,          pass
+                                                                    158.3 clock network, over 7,814.7 um2)
+outline           ``build/rnm_lane/final.odb``                      110.970 x 73.980 um, ratio 1.5000           pass
+channels          ``build/rnm_cluster/final/6_final.odb``           26 channels, widest 11.718 um (east edge)   pass
+clock tree, lane  ``build/signoff/rnm_lane``                        SS 263.0 ps, skew 59.7 ps                   pass
+                                                                    FF 151.9 ps, skew 37.0 ps                   pass
+clock tree,       ``build/signoff/rnm_cluster`` and the lane's run  SS 558.1 ps, skew 104.8 ps                  FAIL
+cluster (flat)                                                      FF 362.1 ps, skew 60.9 ps                   pass
+================  ================================================  ==========================================  ======
+
+At SS the cluster's latest register is ``u_lane_1/u_config/segment_bank[1].offset_stored[13]`` (558.1 ps) and its
+earliest ``u_bool.lane_bool_in[62]`` (453.3 ps), a register of the Boolean strip along the north edge. Each placed
+lane's own spread is 59.7 ps at SS, the same in all eight. The skew misses its 100 ps limit by 4.8 ps. The flow's
+own figure on its extraction was 94.2 ps over the same registers. The flow counts a lane's flops from its view's
+earliest and latest arrival, while this check times the lanes flat, and the earliest register read 453.3 ps here
+against 476.0 ps in the flow's figure.
+
+Earlier results (placed cluster)
 --------------------------------
 
 The lane's routed database and its whole sign-off run existed when these figures were taken. The cluster was being

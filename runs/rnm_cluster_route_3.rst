@@ -98,3 +98,43 @@ hold WNS (FF)                             +9.3 ps            +5.2 ps
 largest insertion, skew (lanes included)  594.8, 82.2 ps     570.2, 94.2 ps
 router violations                         \-                 1 (short on M6)
 ========================================= ================== ==================
+
+Sign-off
+--------
+
+``signoff run signoff/rnm_cluster.toml -j 12 --out build/signoff/rnm_cluster`` ran whole in 50 minutes, with the
+lane's passing run beside it::
+
+   SIGNOFF FAIL rnm_cluster (not signed off): 21 passed; failed: equiv, rtl, structure, routing, lvs, slack, clocks,
+   electrical, record; not applicable: frozen, antenna, rebuilt, faults
+   PASS  drc          3 of 3 items passed, 3015 s
+   PASS  ir           2 of 2 items passed, 1345 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  slack        35 of 36 items passed, 823 s
+         fail setup/func/SS: -0.016726 ns (at least 0), u_access.address[3]$_DFF_P_/QN to u_pmem_7.write_line[80]$_DFF_P_/D; 11 of 9127 endpoints miss, by 0.06921 ns in all
+   FAIL  electrical   7 of 13 items passed, 822 s
+         fail slew/func/SS: 47 pins over; worst place10727/A 0.3495 ns (at most 0.32), _35055_/A2 0.3463 ns (at most 0.32)
+   FAIL  clocks       14 of 16 items passed, 1156 s
+         fail slew/func/TT: 110.27 ps (at most 60), scan_lockup_0_3/CLK; 8 of 3148 pins over
+   FAIL  routing      5 of 6 items passed, 1925 s
+         fail rules/Short/M6: 1 in .../routing/violations.txt: inst:u_lane_0 and net12089 at 120.091 178.000 um
+   FAIL  lvs          6 of 7 items passed, 1117 s
+         fail wells: 1064 n-wells reach no tap (fill every row): 407.997,209.25 um, 407.997,227.07 um, ...
+
+Sign-off's setup figure equals the flow's own (-16.7 ps), and hold passes at +5.2 ps. The drop under the power
+virus, 25% over, is 9.75 mV on VDD (1.55%) and 8.50 mV on VSS (1.35%) at 183.8 mW, with each lane counted at its own
+run's 13.22 mW, inside the cluster's 2% limit. DRC ran on 240 of the die's 1,200 windows.
+
+Three failures were in the configuration, not the layout, and each passed when rerun alone (``--only structure``,
+``--only equiv``, ``--only rtl``, each with its own ``--out``):
+
+- structure: ten AHB-Lite inputs that the slave ignores (``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hburst``,
+  ``ahb_hprot``, as ``doc/interface.rst`` states) are now listed under ``[[allow]]``.
+- equiv and rtl: the lanes' ``scan_in`` pins, tied low in the RTL, are driven by the lockup latches in the layout.
+  ``[[inserted]]`` ``ports`` takes only the netlist's ports (``u_lane_*/scan_in*`` matches no port of the final
+  netlist), so the pins are held low with ``scan_en`` for the comparison, since a lane reads them only in shift.
+
+The wells failure lies at x 408 um, y 195 to 227 um, inside the outline of the north-east lane, whose own run passes
+the same check on the same GDS. Its cause was not found in this run. The other misses (setup on 11 endpoints, 47
+slew pins, 8 lockup latch clock pins at TT, one router short) are left for an ECO stage on the routed database,
+which is not written yet. The record row needs a whole run with ``--record`` once they are cleared.

@@ -5,16 +5,17 @@ Eight identical lanes evaluate fixed-point state-space and piecewise-linear mode
 The top level holds the step sequencer, an AHB-Lite slave, eight 256 x 128 program memories and the export crossbar.
 The design is built in ASAP7 for 1.06 GHz, with the lane `rnm_lane` hardened once and placed eight times in the top level `rnm_cluster`.
 
-![Placed cluster: two rows of four lanes, with the memories and sequencer in the spine](runs/rnm_cluster_placed.png)
+![Routed cluster: two rows of four lanes, with the memories and sequencer in the spine](runs/rnm_cluster_routed.png)
 
 The specification is in `doc/interface.rst` (ports, registers, timing and behaviour) and `doc/plan.rst` (floorplan, clocking, power, test and the derived sizes); `doc/design_review.rst` keeps the review of the plan.
 
 ## Status
 
-The lane is routed to GDS and has had its first whole sign-off run. The cluster is placed with the routed lane's views and its clock tree is built, but it is not routed, so it has no GDS and no sign-off run yet.
-Nothing is signed off.
-RTL is not frozen: the cluster's routing and sign-off runs that could call for RTL changes have not run.
-Every figure below is from the run named beside it. Figures from placement use ideal clocks and no extracted parasitics, and the cluster's rest on the lane's abstract, so they are estimates.
+The lane is signed off at its own level: its whole sign-off run on lane route 3 gave SIGNOFF PASS.
+The cluster is routed to GDS on the signed-off lane's views and has had its first whole sign-off run, which fails (see below), so the cluster and the design are not signed off.
+RTL is frozen (runs/rtl_freeze.rst) with the lane at 110.970 x 73.980 um and the cluster at 475.200 x 248.400 um.
+`make signoff` has not yet run end to end as one command.
+Every figure below is from the run named beside it. Figures from the flow's own timing use estimated or single-corner extracted parasitics, and the cluster's rest on the lane's views, so they are estimates until the cluster's sign-off run gives them.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -27,11 +28,18 @@ Every figure below is from the run named beside it. Figures from placement use i
 | lane static IR drop, power virus window, fed at the cluster's M7 landing points | ≤ 0.4% | 0.380% (2.39 mV), 13.2 mW | runs/rnm_lane_route_3.rst (sign-off) |
 | lane router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | runs/rnm_lane_route_3.rst |
 | lane slew | within Liberty limits | met | runs/rnm_lane_route_3.rst |
-| SLVT share, lane (routed) and cluster (placed) | ≤ 25% | 0.41%, 0% | runs/own_checks_physical.rst |
+| lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (27 checks) | runs/rnm_lane_route_3.rst |
+| SLVT share, lane and cluster (routed) | ≤ 25% | 0.06%, 2.39% | runs/own_checks_physical.rst |
 | channels between lanes and along the edges | ≤ 12 um | 2.77 to 11.72 um | runs/own_checks_physical.rst |
-| cluster clock insertion and skew after its tree, lanes included (flow estimate, not routed) | ≤ 595 ps, ≤ 100 ps | 585.0 ps, 100.7 ps (missed) | runs/rnm_cluster_route_1.rst |
-| cluster setup and hold after its tree (estimate) | ≥ 0 | +10.2 ps, +8.9 ps | runs/rnm_cluster_route_1.rst |
-| cluster flat timing, IR drop, routing, DRC, LVS | see doc/plan.rst | not run yet | |
+| cluster global route | no overflow | 0 | runs/rnm_cluster_route_3.rst |
+| cluster setup at SS and hold at FF, routed, both modes | ≥ 0 | -16.7 ps on 11 endpoints (missed), +5.2 ps | runs/rnm_cluster_route_3.rst (sign-off) |
+| cluster clock insertion and skew, lanes included, routed (flow's extraction, estimate) | ≤ 595 ps, ≤ 100 ps | 570.2 ps, 94.2 ps | runs/rnm_cluster_route_3.rst |
+| cluster router violations | 0 | 1 (M6 short at the east edge of `u_lane_0`, missed) | runs/rnm_cluster_route_3.rst (sign-off) |
+| cluster slew, routed | within Liberty limits; 60 ps on clock pins | 47 pins over at SS, by up to 29.5 ps; 8 lockup latch clock pins at 110.3 ps at TT (missed) | runs/rnm_cluster_route_3.rst (sign-off) |
+| cluster sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 21 checks passed; slack, electrical, clocks, routing, lvs and record open; structure, equiv and rtl passed when rerun alone with the configuration mended | runs/rnm_cluster_route_3.rst |
+| cluster static IR drop, power virus window, 25% over, bumps on the 40 um grid | ≤ 2% (the specification's limit for the cluster) | VDD 1.55% (9.75 mV), VSS 1.35% (8.50 mV), 183.8 mW | runs/rnm_cluster_route_3.rst (sign-off) |
+| cluster DRC, LVS | pass, pass | DRC pass (240 of 1,200 windows), LVS wells failed (1,064 n-wells without a tap) | runs/rnm_cluster_route_3.rst (sign-off) |
+| cluster clock insertion and skew, flat with the lanes, SS and FF | ≤ 595 ps, ≤ 100 ps | SS 558.1 ps, 104.8 ps (missed); FF 362.1 ps, 60.9 ps | runs/own_checks_physical.rst |
 | lane and cluster IR drop, sustained workload | | lane 1.88 mV, cluster 5.93 mV (placed, estimate) | runs/own_checks_ir.rst |
 | scan shift through every chain | all chains | lane 8 of 8 (clock-tree database), cluster 9 of 9 (placed) | runs/own_checks_sim.rst |
 | no control output unknown after reset (four-state) | none | none, in four reset orders | runs/own_checks_sim.rst |
@@ -42,18 +50,19 @@ Every figure below is from the run named beside it. Figures from placement use i
 
 Each miss stands in `signoff/pending` with its figure and cause. Open items besides those:
 
-- The lane's third routed run (the committed scripts) passed every check of its whole sign-off run but record, because `runs/signoff.csv` has no row yet; its power-virus drop of 0.380% meets the lane's 0.4% share with little margin, and utilization sits 0.1 point inside its band.
-- The cluster's global route with the routed lane's views overflows, so it has no detailed route, GDS or sign-off run (runs/rnm_cluster_route_1.rst).
+- The cluster's setup and slew misses lie on long wires across the spine (the memory write lines and the crossbar's import registers) and are for an ECO stage on the routed database, which is not written yet. One router short on M6 remains at the east edge of `u_lane_0` (a scan link from a hold buffer in the channel).
+- The cluster's largest clock insertion on the global routes was 594.8 ps against 595 ps, set by a lane's latest flop, so the tree has almost no margin there.
+- The lane's power-virus drop of 0.380% meets its 0.4% share with little margin, and its utilization sits 0.1 point inside its band.
 - The bench's runs take 46 to 58 s together, over the 40 s aimed at, because the power-virus workload alone loads 8,192 program words over AHB-Lite at about 19 clock cycles each.
 - The lane is 31,399 cells at synthesis against an estimate near 27,000, and the top 22,258 against 16,000; three slots would come nearer the lane estimate but miss the throughput goal (runs/rnm_lane_slots.rst).
 
 ## Building
 
 `make lane-route` takes the lane from its RTL to `build/rnm_lane/final.gds` (synthesis, floorplan, grid, scan swap, placement, chain stitching, repair, clock tree, global and detailed routing, filler and stream), and `make lane-views` writes its hand-off views (LEF abstract, Liberty, netlist, SPEF and SDC, a corner a session) to `build/rnm_lane/views/`.
-`make cluster-place` writes the lane's views for the cluster and places the cluster.
+`make cluster-gds LANE_ABSTRACT_ODB=build/rnm_lane/final.odb LANE_ABSTRACT_SPEF=build/rnm_lane/views/rnm_lane_%.spef` writes the routed lane's views for the cluster and takes the cluster to `build/rnm_cluster/final/6_final.gds` (placement, clock tree, global and detailed routing, fill and stream).
 Each stage saves a database under `build/` and reruns only when the content of its inputs changes.
 `make signoff` runs every level from its sources to GDS, then `signoff run` on each level and the project's own checks (`own-checks-physical`, `own-checks-sim`, `own-checks-ir`), and lists the exit status of each step in `build/signoff/steps.txt`.
-It has not run end to end yet, because the cluster is not routed.
+It has not run end to end yet as one command. Its steps have each run on their own on the current databases (runs/rnm_lane_route_3.rst, runs/rnm_cluster_route_3.rst, runs/own_checks_physical.rst), apart from the scan shift and reset simulations, which ran on the placed cluster.
 
 `make ci` is the test command: it runs the reference model's unit checks, `signoff run --only lock,design,bench` at both levels with mutants and coverage at the cluster, the lane flow through placement and chain stitching with the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` at both levels (the cluster's on its synthesized netlist).
 From a clean checkout it took 32 minutes on a loaded 15-core machine, most of it in the lane flow and the mutants.
