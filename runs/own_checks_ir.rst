@@ -67,9 +67,11 @@ rnm_lane    power virus ``final.odb`` 02:53 (``a3435da9``),          14.0 mW  2.
                         ``--only power,ir``
 rnm_lane    sustained   ``final.odb`` 02:53, own flow                6.45 mW  1.70 mV 1.88 mV pass
 rnm_lane    sustained   ``6_repair.odb`` (placed), own flow          4.16 mW  1.86 mV 1.61 mV pass
+rnm_cluster power virus ``6_final.odb`` (routed), full sign-off     183.8 mW 9.76 mV 8.50 mV pass
+                        run in ``build/signoff/rnm_cluster``
+rnm_cluster sustained   ``6_final.odb`` (routed), own flow           118.5 mW 6.05 mV 5.68 mV pass
 rnm_cluster sustained   ``4_2_timing.odb`` (clock tree), own flow    119.4 mW 5.95 mV 5.54 mV pass
 rnm_cluster sustained   ``3_place.odb`` (placed), own flow           118.3 mW 5.93 mV 5.51 mV pass
-rnm_cluster power virus not run                                                               open
 =========== =========== ============================================ ======== ======= ======= ======
 
 On the current lane the worst power-virus drop is 2.42 mV (0.384 %) on VSS, within the 0.4 % share, and 3.02 mV at
@@ -86,8 +88,14 @@ times the lane's 5.88 mW), the top's clock tree 5.8 mW and its other cells 2.6 m
 the routed cluster (``build/rnm_cluster/final/6_final.odb``) and its sign-off run, neither of which existed when
 these maps were made.
 
+On the routed cluster of cluster route 3 (``make ir-maps-cluster``), the power-virus drop is the sign-off run's: 9.76 mV
+(1.55 %) on VDD and 8.50 mV (1.35 %) on VSS, with the power 25 % over, within the cluster's 2 % limit. Both worst
+points sit at a lane's supply node (``u_lane_4`` for VDD, ``u_lane_2`` for VSS), where the analysis draws the lane's
+whole current. The sustained drop on the routed cluster is 6.05 mV on VDD at ``u_pmem_4`` and 5.68 mV on VSS at the
+root buffer of the ``hclk`` tree.
+
 Maps: ``runs/ir_rnm_lane_power_virus.png`` and ``runs/ir_rnm_lane_sustained.png`` (lane of 05:16),
-``runs/ir_rnm_cluster_sustained.png`` (clock tree database).
+``runs/ir_rnm_cluster_power_virus.png`` and ``runs/ir_rnm_cluster_sustained.png`` (routed cluster, route 3).
 
 Hot spots
 ---------

@@ -86,6 +86,21 @@ own figure on its extraction was 94.2 ps over the same registers. The flow count
 earliest and latest arrival, while this check times the lanes flat, and the earliest register read 453.3 ps here
 against 476.0 ps in the flow's figure.
 
+Flat timing (``make flat-timing CHECKS_THREADS=4``) on the same runs:
+
+========================  =========================  ==========================  ======
+mode and check            flat                       cluster's own run           result
+========================  =========================  ==========================  ======
+func, setup at SS         -18.8 ps (TNS -98.7 ps,    -16.7 ps                    FAIL
+                          14 endpoints)
+func, hold at FF          +5.2 ps                    +5.2 ps                     pass
+scan_shift, setup at SS   +256.6 ps                  +256.6 ps                   pass
+scan_shift, hold at FF    +5.2 ps                    +5.2 ps                     pass
+========================  =========================  ==========================  ======
+
+Flat timing reads 2.1 ps worse than the cluster's run on its setup miss, with three endpoints more, on the paths from
+the lanes through the spine that sign-off also names.
+
 Earlier results (placed cluster)
 --------------------------------
 

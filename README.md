@@ -40,7 +40,8 @@ Every figure below is from the run named beside it. Figures from the flow's own 
 | cluster static IR drop, power virus window, 25% over, bumps on the 40 um grid | ≤ 2% (the specification's limit for the cluster) | VDD 1.55% (9.75 mV), VSS 1.35% (8.50 mV), 183.8 mW | runs/rnm_cluster_route_3.rst (sign-off) |
 | cluster DRC, LVS | pass, pass | DRC pass (240 of 1,200 windows), LVS wells failed (1,064 n-wells without a tap) | runs/rnm_cluster_route_3.rst (sign-off) |
 | cluster clock insertion and skew, flat with the lanes, SS and FF | ≤ 595 ps, ≤ 100 ps | SS 558.1 ps, 104.8 ps (missed); FF 362.1 ps, 60.9 ps | runs/own_checks_physical.rst |
-| lane and cluster IR drop, sustained workload | | lane 1.88 mV, cluster 5.93 mV (placed, estimate) | runs/own_checks_ir.rst |
+| cluster flat timing across the hierarchy, both modes | ≥ 0 | func setup at SS -18.8 ps (missed); func hold, scan_shift setup and hold pass | runs/own_checks_physical.rst |
+| lane and cluster IR drop, sustained workload | | lane 1.88 mV, cluster 6.05 mV (routed) | runs/own_checks_ir.rst |
 | scan shift through every chain | all chains | lane 8 of 8 (clock-tree database), cluster 9 of 9 (placed) | runs/own_checks_sim.rst |
 | no control output unknown after reset (four-state) | none | none, in four reset orders | runs/own_checks_sim.rst |
 | coverage, lines and branches | ≥ 90% | 100%, 99.5% | runs/own_checks_sim.rst |
