@@ -15,7 +15,7 @@ The lane is signed off at its own level: its whole sign-off run on lane route 3 
 The cluster is routed to GDS on the signed-off lane's views and has had its first whole sign-off run, which fails (see below), so the cluster and the design are not signed off.
 RTL is frozen (runs/rtl_freeze.rst) with the lane at 110.970 x 73.980 um and the cluster at 475.200 x 248.400 um.
 `make signoff` has not yet run end to end as one command.
-Every figure below is from the run named beside it. Figures from the flow's own timing use estimated or single-corner extracted parasitics, and the cluster's rest on the lane's views, so they are estimates until the cluster's sign-off run gives them.
+Every figure below is from the run named beside it. Figures from the flow's own timing use estimated or single-corner extracted parasitics and are marked as estimates; those marked sign-off come from the command's whole run. The cluster's sign-off timing uses the lane's Liberty views, and the project's flat timing checks it with the lanes' netlists and parasitics.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
