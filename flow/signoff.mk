@@ -1,28 +1,41 @@
 .PHONY: signoff signoff-lane signoff-cluster
 
-SIGNOFF_OUT := build/signoff
-SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT        := build/signoff
+SIGNOFF_JOBS       ?= 8
+SIGNOFF_LANE_JOBS  ?= 4
 
 # whole sign-off runs
 signoff-lane: $(LANE)/final.gds
-	signoff run signoff/rnm_lane.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rnm_lane
+	signoff run signoff/rnm_lane.toml -j $(SIGNOFF_LANE_JOBS) --out $(SIGNOFF_OUT)/rnm_lane
 
 signoff-cluster: $(CLUSTER)/final/6_final.gds
 	signoff run signoff/rnm_cluster.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rnm_cluster
 
 # every level from its sources to GDS, then the command and the project's own checks
 # The cluster takes the routed lane's views. Each step runs even when an earlier check fails, so one pass lists every
-# miss; the target fails at the end if any step failed, and build/signoff/steps.txt gives each step's exit status.
+# miss: a step writes its exit status to build/signoff/steps/STEP and always succeeds towards make, and the target
+# fails at the end if any step failed. Steps that don't depend on each other run side by side (the lane's sign-off
+# beside the cluster's flow, the simulations and IR maps beside the cluster's sign-off); build/signoff/steps.txt lists
+# each step's exit status and its start and end times.
 ROUTED_LANE = LANE_ABSTRACT_ODB=$(LANE)/final.odb LANE_ABSTRACT_SPEF=$(LANE)/views/rnm_lane_%.spef
 SIGNOFF_STEPS := lane-route signoff-lane lane-views cluster-gds signoff-cluster \
   own-checks-physical own-checks-sim own-checks-ir
+STEP := $(SIGNOFF_OUT)/steps
+
+$(STEP)/signoff-lane $(STEP)/lane-views: $(STEP)/lane-route
+$(STEP)/cluster-gds: $(STEP)/lane-views
+$(STEP)/signoff-cluster $(STEP)/own-checks-sim $(STEP)/own-checks-ir: $(STEP)/cluster-gds
+$(STEP)/own-checks-physical: $(STEP)/signoff-lane $(STEP)/signoff-cluster
+
+$(addprefix $(STEP)/,$(SIGNOFF_STEPS)):
+	mkdir -p $(STEP) $(SIGNOFF_OUT)/logs
+	start=$$(date -u +%FT%TZ); \
+	$(MAKE) -j 1 --no-print-directory $(notdir $@) $(ROUTED_LANE) > $(SIGNOFF_OUT)/logs/$(notdir $@).log 2>&1; \
+	echo "$(notdir $@) $$? $$start $$(date -u +%FT%TZ)" > $@
 
 signoff:
-	mkdir -p $(SIGNOFF_OUT)
-	: > $(SIGNOFF_OUT)/steps.txt
-	for step in $(SIGNOFF_STEPS); do \
-	  $(MAKE) --no-print-directory $$step $(ROUTED_LANE); \
-	  echo "$$step $$?" >> $(SIGNOFF_OUT)/steps.txt; \
-	done
+	rm -rf $(STEP)
+	$(MAKE) --no-print-directory -j 3 $(addprefix $(STEP)/,$(SIGNOFF_STEPS))
+	cat $(addprefix $(STEP)/,$(SIGNOFF_STEPS)) > $(SIGNOFF_OUT)/steps.txt
 	cat $(SIGNOFF_OUT)/steps.txt
-	! grep -qv ' 0$$' $(SIGNOFF_OUT)/steps.txt
+	! awk '$$2 != 0 { bad = 1 } END { exit !bad }' $(SIGNOFF_OUT)/steps.txt
