@@ -1,9 +1,10 @@
-Own physical checks: SLVT, utilization, channels, clock tree and flat timing
-============================================================================
+Own physical checks: SLVT, utilization, channels, clock tree, flat timing and well taps
+=======================================================================================
 
 Five targets of the requirements are not measured by the sign-off command, so the project holds them with its own
-scripts. Each script has a make target, and ``make own-checks-physical`` runs all five in turn and fails when any of
-them fails. A script fails with exit 1 on a violation, and also when an input is missing or can't be read.
+scripts. A sixth script stands in for the command's n-well check at the cluster, which can't serve a level that
+places hardened lanes (see below). Each script has a make target, and ``make own-checks-physical`` runs all six in
+turn and fails when any of them fails. A script fails with exit 1 on a violation, and also when an input is missing or can't be read.
 
 =====================  =================================  ==================================================
 target                 script                             inputs
@@ -14,6 +15,7 @@ target                 script                             inputs
 ``check-clock-tree``   ``scripts/check_clock_tree.tcl``   netlists, parasitics and rewritten Liberty of both
                                                           whole sign-off runs (``build/signoff/NAME``)
 ``flat-timing``        ``scripts/flat_timing.tcl``        the same, and the cluster run's ``report.json``
+``check-wells``        ``scripts/check_wells.py``         ``[files] gds`` of both sign-off configurations
 =====================  =================================  ==================================================
 
 The last two share ``scripts/read_levels.tcl``, which loads one level (or the cluster flat) at one corner in ``sta``.
@@ -56,6 +58,18 @@ Flat timing
    difference from the figure of the cluster's own run (``setup_slack_MODE_SS_ns`` or ``hold_slack_MODE_FF_ns`` in its
    ``report.json``). Any negative slack fails, as does a missing figure. A register clock pin that misses an edge of
    its clock also fails the session, because it would leave the register out of the figures without a word.
+
+Well taps
+   The n-well layer (1/0) of the whole layout, lanes included, is merged, and each merged n-well must touch the
+   n-well of a tap cell (any cell named ``TAPCELL*``, at any depth of the hierarchy). The tap's own n-well is used
+   rather than its outline, because the outline also covers the substrate half of the row. The check fails on an
+   untapped n-well, and also when it finds no n-well or no tap.
+
+   The sign-off command's ``lvs`` item ``wells`` reports 1,064 n-wells without a tap on the cluster. They are the
+   133 n-wells of each of the eight lanes (108.81 x 0.27 um, centred on each lane's middle), and each holds the
+   lane's own taps, ``TAPCELL_ASAP7_75t_L`` (1,068 in a lane). Counting only the cluster's own tap cell,
+   ``TAPCELL_ASAP7_75t_R``, leaves exactly those 1,064 untapped, and the lane's own run passes the same item on the
+   same GDS. The item stays open in ``signoff/pending`` as a fault of the command, and this check stands in.
 
 Results on the routed databases
 -------------------------------
@@ -182,6 +196,8 @@ flat timing    the scratch tree, with a doctored ``report.json``           negat
 flat timing    that file without the scan shift figures                    the missing figure fails
 flat timing    the kit's sequential Liberty in scan shift                  missing clock edges fail
 flat timing    no sign-off runs                                            all four sessions fail
+well taps      the routed lane with the taps of its lower half swapped     66 of 133 n-wells untapped
+               for fillers of the same width (``make check-wells-bad``)
 =============  ==========================================================  ==============================================
 
 The lines printed, in the order of the table::
@@ -221,6 +237,9 @@ The lines printed, in the order of the table::
 
    make flat-timing
    FAIL  build/signoff/rnm_lane/layout/final.v is missing, so rnm_lane has no sign-off netlist or SS parasitics
+
+   make check-wells-bad
+   wells: FAIL 133 n-wells, 534 taps, 66 untapped
 
 Not yet checked
 ---------------
