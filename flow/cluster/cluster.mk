@@ -1,5 +1,5 @@
 .PHONY: cluster-synth cluster-abstract cluster-floorplan cluster-macros cluster-grid cluster-scan cluster-place \
-  cluster-clock cluster-timing cluster-groute cluster-route cluster-final cluster-gds cluster-routed-picture \
+  cluster-clock cluster-timing cluster-groute cluster-route cluster-eco cluster-final cluster-gds cluster-routed-picture \
   cluster-bumps cluster-drop \
   cluster-early cluster-early-placed cluster-picture
 
@@ -9,6 +9,7 @@ CLUSTER_RTL     ?= $(shell jq -r '.files[]' design.json)
 CLUSTER_SDC     := constraints/func/rnm_cluster.sdc constraints/scan_shift/rnm_cluster.sdc
 CLUSTER_THREADS ?= 8
 CLUSTER_ROUTE_THREADS ?= 12
+CLUSTER_ECO_THREADS ?= 6
 
 # Settings that the platform overwrites are passed on the command line. DFFHQx4 has no scan twin.
 CLUSTER_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -104,7 +105,10 @@ $(eval $(call cluster_step,timing,$(CLUSTER)/clock.sig flow/cluster/strip.tcl fl
 $(eval $(call cluster_step,groute,$(CLUSTER)/timing.sig flow/cluster/clock_report.tcl flow/cluster/clock_leaves.tcl \
   flow/cluster/clock_trim.tcl flow/cluster/route_setup.tcl flow/cluster/strip.tcl))
 $(eval $(call cluster_step,droute,$(CLUSTER)/groute.sig))
-$(eval $(call cluster_step,finish,$(CLUSTER)/droute.sig flow/cluster/clock_report.tcl))
+$(eval $(call cluster_step,eco,$(CLUSTER)/droute.sig flow/cluster/extract.tcl flow/cluster/route_setup.tcl \
+  flow/cluster/clock_report.tcl flow/cluster/strip.tcl flow/cluster/slew.tcl))
+$(eval $(call cluster_step,swap,$(CLUSTER)/eco.sig flow/cluster/extract.tcl flow/cluster/slew.tcl))
+$(eval $(call cluster_step,finish,$(CLUSTER)/swap.sig flow/cluster/clock_report.tcl))
 
 $(CLUSTER)/cts/4_1_clock.odb: $(CLUSTER)/clock.sig | $(CLUSTER)/place/3_place.odb
 	$(call cluster_stage,flow/cluster/clock.tcl,4_1_clock)
@@ -115,13 +119,22 @@ $(CLUSTER)/route/5_1_groute.odb: $(CLUSTER)/groute.sig | $(CLUSTER)/cts/4_2_timi
 	$(call cluster_stage,flow/cluster/groute.tcl,5_1_groute)
 $(CLUSTER)/route/5_2_route.odb: $(CLUSTER)/droute.sig | $(CLUSTER)/route/5_1_groute.odb
 	$(call cluster_stage,flow/cluster/droute.tcl,5_2_droute,THREADS=$(CLUSTER_ROUTE_THREADS))
-$(CLUSTER)/final/6_final.odb: $(CLUSTER)/finish.sig | $(CLUSTER)/route/5_2_route.odb
+$(CLUSTER)/route/5_3_eco.odb: $(CLUSTER)/eco.sig | $(CLUSTER)/route/5_2_route.odb
+	$(call cluster_stage,flow/cluster/extract.tcl,5_3_extract,EXTRACT_DB=$(CLUSTER)/route/5_2_route.odb \
+	  EXTRACT_SPEF=$(CLUSTER)/route/5_2_route.spef)
+	$(call cluster_stage,flow/cluster/eco.tcl,5_3_eco,THREADS=$(CLUSTER_ECO_THREADS))
+$(CLUSTER)/route/5_4_swap.odb: $(CLUSTER)/swap.sig | $(CLUSTER)/route/5_3_eco.odb
+	$(call cluster_stage,flow/cluster/extract.tcl,5_4_extract,EXTRACT_DB=$(CLUSTER)/route/5_3_eco.odb \
+	  EXTRACT_SPEF=$(CLUSTER)/route/5_3_eco.spef)
+	$(call cluster_stage,flow/cluster/swap.tcl,5_4_swap)
+$(CLUSTER)/final/6_final.odb: $(CLUSTER)/finish.sig | $(CLUSTER)/route/5_4_swap.odb
 	$(call cluster_stage,flow/cluster/finish.tcl,6_finish)
 
 cluster-clock: $(CLUSTER)/cts/4_1_clock.odb
 cluster-timing: $(CLUSTER)/cts/4_2_timing.odb
 cluster-groute: $(CLUSTER)/route/5_1_groute.odb
 cluster-route: $(CLUSTER)/route/5_2_route.odb
+cluster-eco: $(CLUSTER)/route/5_4_swap.odb
 cluster-final: $(CLUSTER)/final/6_final.odb
 
 # gds

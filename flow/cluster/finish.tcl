@@ -1,6 +1,6 @@
 source flow/cluster/open.tcl
 set cluster $::env(CLUSTER_DIR)
-read_db $cluster/route/5_2_route.odb
+read_db $cluster/route/5_4_swap.odb
 
 # fill
 # Plain fillers only, because decaps placed after routing can come too close to the wires.

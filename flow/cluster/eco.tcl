@@ -1,0 +1,306 @@
+source flow/cluster/open.tcl
+set cluster $::env(CLUSTER_DIR)
+read_db $cluster/route/5_2_route.odb
+source flow/cluster/route_setup.tcl
+source flow/cluster/clock_report.tcl
+source flow/cluster/strip.tcl
+source flow/cluster/slew.tcl
+set block [ord::get_db_block]
+
+# extracted parasitics
+# The rules have one corner, so both timing corners read the same parasitics.
+foreach corner {slow fast} {
+  read_spef -corner $corner $cluster/route/5_2_route.spef
+}
+puts "eco: before"
+timing_figures
+
+# placement before the edits
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+set rewired {}
+global_route -start_incremental
+
+# router shorts
+# A net that the router left shorted is routed again. Where the short is against a lane, the net's cells within 3 um
+# of that lane's outline, in the narrow channels between lanes, move out of the channel into the spine, because the
+# router keeps reaching into the lane from a pin that close to its edge.
+set report [open $cluster/reports/route_drc.rpt]
+set margin [ord::microns_to_dbu 3.0]
+set spine_gap [ord::microns_to_dbu 2.0]
+foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} [read $report]] {
+  set blocks {}
+  set nets {}
+  foreach source $sources {
+    lassign [split $source :] kind name
+    if {$kind eq "net"} {
+      lappend nets $name
+    } elseif {$kind eq "inst" && [[[$block findInst $name] getMaster] isBlock]} {
+      lappend blocks [$block findInst $name]
+    }
+  }
+  foreach name $nets {
+    lappend rewired $name
+    foreach lane $blocks {
+      set box [$lane getBBox]
+      foreach iterm [[$block findNet $name] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x < [$box xMin] - $margin || $x > [$box xMax] + $margin || $y < [$box yMin] || $y > [$box yMax]} {
+          continue
+        }
+        if {[$box yMin] > [[$block getDieArea] yCenter]} {
+          set y [expr {[$box yMin] - $spine_gap - [[$inst getMaster] getHeight]}]
+        } else {
+          set y [expr {[$box yMax] + $spine_gap}]
+        }
+        $inst setLocation $x $y
+        puts "eco: [$inst getName] of shorted net $name moved out of the channel beside [$lane getName]"
+      }
+    }
+  }
+}
+close $report
+
+# wide clock leaves
+# Some leaves of the register tree take lockup latches and registers from both sides of the spine, and their far
+# ends miss the clock slew limit on the wire alone. Each sink more than 25 um from its leaf's driver moves to the
+# nearest leaf of the same root (the clk port or a clock gate) whose driver is within 25 um of it. Hold repair below
+# covers the latches' new arrival.
+proc clock_root {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc clock_leaf_nets {} {
+  set leaves {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock == 1"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![regexp {^(SDF|DLL)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] || [get_full_name [lindex $clocks 0]] ne "clk"} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      dict set leaves [$net getName] [list [[$driver getInst] getLocation] [clock_root $net]]
+    }
+  }
+  return $leaves
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+set slew_limit 60.0
+set reach [ord::microns_to_dbu 25.0]
+set leaves [clock_leaf_nets]
+set moved 0
+set stranded {}
+dict for {name leaf} $leaves {
+  lassign $leaf origin root
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+  }
+  if {$worst <= $slew_limit} {
+    continue
+  }
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set location [[$iterm getInst] getLocation]
+    if {[distance $location $origin] <= $reach} {
+      continue
+    }
+    set nearest ""
+    dict for {other candidate} $leaves {
+      lassign $candidate place other_root
+      set gap [distance $location $place]
+      if {$other ne $name && $other_root eq $root && $gap <= $reach && ($nearest eq "" || $gap < $best)} {
+        set nearest $other
+        set best $gap
+      }
+    }
+    if {$nearest eq ""} {
+      dict lappend stranded $name $iterm
+      continue
+    }
+    $iterm disconnect
+    $iterm connect [$block findNet $nearest]
+    lappend rewired $name $nearest
+    incr moved
+  }
+}
+
+# Sinks with no other leaf in reach, mostly latches at the lanes' outer corners, are taken in groups of those within
+# 20 um of each other by a repeater halfway along the wire from the leaf's driver.
+set repeaters 0
+set group_reach [ord::microns_to_dbu 20.0]
+dict for {name iterms} $stranded {
+  set origin [lindex [dict get $leaves $name] 0]
+  while {[llength $iterms]} {
+    set first [[lindex $iterms 0] getInst]
+    set group {}
+    set rest {}
+    foreach iterm $iterms {
+      if {[distance [[$iterm getInst] getLocation] [$first getLocation]] <= $group_reach} {
+        lappend group $iterm
+      } else {
+        lappend rest $iterm
+      }
+    }
+    set iterms $rest
+    set x 0
+    set y 0
+    set pins {}
+    foreach iterm $group {
+      lassign [[$iterm getInst] getLocation] sink_x sink_y
+      incr x $sink_x
+      incr y $sink_y
+      lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set x [expr {([lindex $origin 0] + $x / [llength $group]) / 2}]
+    set y [expr {([lindex $origin 1] + $y / [llength $group]) / 2}]
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -net $name -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name clock_eco_repeater_$repeaters \
+      -net_name clock_eco_repeater_$repeaters
+    lappend rewired $name clock_eco_repeater_$repeaters
+    incr repeaters
+  }
+}
+puts "eco: $moved clock sinks moved to nearer leaves, $repeaters repeaters for the rest"
+
+# early registers
+# The cluster's registers must stand within the skew limit of the lanes' latest flop. Those earlier than that less
+# 8 ps of margin take a delay buffer on their leaf. Arrivals here carry the SDC's 5% late derate.
+set derate 1.05
+set skew_limit 100.0
+lassign [lane_insertion] lane_min lane_max
+set lane_latest 0.0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rnm_lane"] -filter "name == clk"] {
+  set lane_latest [expr {max($lane_latest, [get_property $pin arrival_max_rise] + $lane_max * $derate)}]
+}
+set floor [expr {$lane_latest - ($skew_limit - 8.0) * $derate}]
+set early {}
+foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock == 1"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+    continue
+  }
+  set clocks [get_property $pin clocks]
+  if {![llength $clocks] || [get_full_name [lindex $clocks 0]] ne "clk"} {
+    continue
+  }
+  if {[get_property $pin arrival_max_rise] < $floor} {
+    dict lappend early [[$iterm getNet] getName] [get_full_name $pin]
+  }
+}
+set delayed 0
+dict for {name pins} $early {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $name -load_pins $pins -buffer_name clock_eco_delay_$delayed \
+    -net_name clock_eco_delay_$delayed
+  lappend rewired $name clock_eco_delay_$delayed
+  incr delayed
+}
+puts [format "eco: lanes' latest flop %.1f ps, floor %.1f ps, %d registers on %d leaves delayed" $lane_latest $floor \
+  [llength [concat {*}[dict values $early]]] $delayed]
+
+# repair on the extracted parasitics
+# The extraction holds only the nets that exist, and the resizer times a net that it creates with no wire at all, so
+# a buffer that repair_design or setup repair inserts comes out undersized once routed. Slew and setup are therefore
+# repaired by sizing only, which keeps every net and its parasitics. A driver of a pin over its slew limit, here
+# tightened to 300 ps for margin, takes the next larger drive of its kind until no pin is over. Hold buffers are
+# short and stay beside their endpoints.
+set_max_transition 300 [current_design]
+set upsized 0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set drivers [slew_drivers]
+  puts "eco: slew pass $pass, [llength $drivers] drivers"
+  if {![llength $drivers]} {
+    break
+  }
+  foreach name $drivers {
+    set target [stronger [get_property [get_cells $name] ref_name]]
+    if {$target ne ""} {
+      replace_cell [get_cells $name] [lindex [get_lib_cells */$target] 0]
+      incr upsized
+    }
+  }
+}
+puts "eco: $upsized drivers upsized for slew, [llength [slew_violators]] pins left over 300 ps"
+repair_timing -setup -setup_margin 8 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+
+# legalization of the new and resized cells only
+join_strip
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lrange [dict get $before $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement -max_displacement {100 50}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net whose pins were added, moved or resized
+set touched [lsort -unique $rewired]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [lrange [dict get $before $name] 0 2] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched [$net getName]
+    }
+  }
+}
+set touched [lsort -unique $touched]
+foreach name $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [llength $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $cluster/reports/congestion_eco.rpt
+
+# detailed route of the changed nets
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $cluster/reports/eco_drc.rpt -output_maze $cluster/route/eco_maze.log -drc_report_iter_step 5 \
+  -verbose 1
+if {![design_is_routed]} {
+  error "nets left unrouted"
+}
+check_antennas -report_file $cluster/reports/eco_antennas.rpt
+
+write_db $cluster/route/5_3_eco.odb
