@@ -15,7 +15,7 @@ signoff-cluster: $(CLUSTER)/final/6_final.gds
 # The cluster takes the routed lane's views. Each step runs even when an earlier check fails, so one pass lists every
 # miss: a step writes its exit status to build/signoff/steps/STEP and always succeeds towards make, and the target
 # fails at the end if any step failed. Steps that don't depend on each other run side by side (the lane's sign-off
-# beside the cluster's flow, the simulations and IR maps beside the cluster's sign-off); build/signoff/steps.txt lists
+# beside the cluster's flow, the simulations beside the cluster's sign-off); build/signoff/steps.txt lists
 # each step's exit status and its start and end times.
 ROUTED_LANE = LANE_ABSTRACT_ODB=$(LANE)/final.odb LANE_ABSTRACT_SPEF=$(LANE)/views/rnm_lane_%.spef
 SIGNOFF_STEPS := lane-route signoff-lane lane-views cluster-gds signoff-cluster \
@@ -24,8 +24,8 @@ STEP := $(SIGNOFF_OUT)/steps
 
 $(STEP)/signoff-lane $(STEP)/lane-views: $(STEP)/lane-route
 $(STEP)/cluster-gds: $(STEP)/lane-views
-$(STEP)/signoff-cluster $(STEP)/own-checks-sim $(STEP)/own-checks-ir: $(STEP)/cluster-gds
-$(STEP)/own-checks-physical: $(STEP)/signoff-lane $(STEP)/signoff-cluster
+$(STEP)/signoff-cluster $(STEP)/own-checks-sim: $(STEP)/cluster-gds
+$(STEP)/own-checks-physical $(STEP)/own-checks-ir: $(STEP)/signoff-lane $(STEP)/signoff-cluster
 
 $(addprefix $(STEP)/,$(SIGNOFF_STEPS)):
 	mkdir -p $(STEP) $(SIGNOFF_OUT)/logs

@@ -127,7 +127,7 @@ $(IR)/$1/database.sig: FORCE | $(IR)/$1
 	@$$(call signature,$$@,$(IR_ODB_$1),)
 
 # The netlist and its counter are replaced only when their text changes, as with the harness.
-$(IR)/$1/netlist.v: $(IR)/$1/database.sig scripts/ir_sustained.tcl
+$(IR)/$1/netlist.v: $(IR)/$1/database.sig scripts/ir_sustained.tcl $(filter-out slow fast,$(IR_LIBS_$1))
 	set -o pipefail && $$(IR_ENV_$1) IR_NETLIST=$$@.new IR_COUNTER=$(IR)/$1/counter.sv.new IR_SCOPE=$(IR_SCOPE_$1) \
 	  openroad -no_init -no_splash -exit scripts/ir_sustained.tcl 2>&1 | tee $(IR)/$1/netlist.log | grep '^netlist:'
 	for file in $$@ $(IR)/$1/counter.sv; do \

@@ -60,9 +60,9 @@ Each miss stands in `signoff/pending` with its figure and cause. Open items besi
 ## Building
 
 `make lane-route` takes the lane from its RTL to `build/rnm_lane/final.gds` (synthesis, floorplan, grid, scan swap, placement, chain stitching, repair, clock tree, global and detailed routing, filler and stream), and `make lane-views` writes its hand-off views (LEF abstract, Liberty, netlist, SPEF and SDC, a corner a session) to `build/rnm_lane/views/`.
-`make cluster-gds LANE_ABSTRACT_ODB=build/rnm_lane/final.odb LANE_ABSTRACT_SPEF=build/rnm_lane/views/rnm_lane_%.spef` writes the routed lane's views for the cluster and takes the cluster to `build/rnm_cluster/final/6_final.gds` (placement, clock tree, global and detailed routing, fill and stream).
+`make cluster-gds LANE_ABSTRACT_ODB=build/rnm_lane/final.odb LANE_ABSTRACT_SPEF=build/rnm_lane/views/rnm_lane_%.spef` writes the routed lane's views for the cluster and takes the cluster to `build/rnm_cluster/final/6_final.gds` (placement, clock tree, global and detailed routing, an ECO round of repair on the routed database, fill and stream).
 Each stage saves a database under `build/` and reruns only when the content of its inputs changes.
-`make signoff` runs every level from its sources to GDS, then `signoff run` on each level and the project's own checks (`own-checks-physical`, `own-checks-sim`, `own-checks-ir`), and lists the exit status, start and end of each step in `build/signoff/steps.txt`, with each step's log in `build/signoff/logs/`. Steps that don't depend on each other run side by side: the lane's sign-off (4 jobs) beside the cluster's flow, and the simulations and IR maps beside the cluster's sign-off (8 jobs).
+`make signoff` runs every level from its sources to GDS, then `signoff run` on each level and the project's own checks (`own-checks-physical`, `own-checks-sim`, `own-checks-ir`), and lists the exit status, start and end of each step in `build/signoff/steps.txt`, with each step's log in `build/signoff/logs/`. Steps that don't depend on each other run side by side: the lane's sign-off (4 jobs) beside the cluster's flow, and the simulations beside the cluster's sign-off (8 jobs). The IR maps and the physical checks read both sign-off runs and follow them.
 It has not run end to end yet as one command. Its steps have each run on their own on the current databases (runs/rnm_lane_route_3.rst, runs/rnm_cluster_route_3.rst, runs/own_checks_physical.rst), apart from the scan shift and reset simulations, which ran on the placed cluster.
 
 `make ci` is the test command: it runs the reference model's unit checks, `signoff run --only lock,design,bench` at both levels with mutants and coverage at the cluster, the lane flow through placement and chain stitching with the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` at both levels (the cluster's on its synthesized netlist).
