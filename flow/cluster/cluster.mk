@@ -20,11 +20,12 @@ CLUSTER_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PROJECT_DIR)/$(C
   DONT_USE_CELLS='$(CLUSTER_DONT_USE)' VERILOG_FILES='$(addprefix $(PROJECT_DIR)/,$(CLUSTER_RTL))'
 
 # lane abstract
-# The views come from the lane's latest database, one openroad session for each corner. CI takes the placed lane.
-# The routed lane needs LANE_ABSTRACT_ODB=build/rnm_lane/final.odb and
-# LANE_ABSTRACT_SPEF=build/rnm_lane/views/rnm_lane_%.spef (from make lane-views), where % stands for the corner.
-LANE_ABSTRACT_ODB ?= build/rnm_lane/6_repair.odb
-LANE_ABSTRACT_SPEF ?=
+# The views come from the lane's latest database, one openroad session for each corner: the routed lane with its
+# parasitics once make lane-views has written them, else the placed lane, as in CI. A target that needs the cluster
+# would otherwise rebuild it on the placed lane's views. % stands for the corner.
+ROUTED_LANE_VIEWS := $(wildcard build/rnm_lane/views/rnm_lane_slow.spef)
+LANE_ABSTRACT_ODB ?= $(if $(ROUTED_LANE_VIEWS),build/rnm_lane/final.odb,build/rnm_lane/6_repair.odb)
+LANE_ABSTRACT_SPEF ?= $(if $(ROUTED_LANE_VIEWS),build/rnm_lane/views/rnm_lane_%.spef)
 LANE_ABSTRACT_SPEFS = $(foreach corner,slow typical fast,$(subst %,$(corner),$(LANE_ABSTRACT_SPEF)))
 LANE_VIEWS := $(CLUSTER)/lane
 CLUSTER_LANE_LEF := $(LANE_VIEWS)/rnm_lane.lef
