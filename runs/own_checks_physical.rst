@@ -115,6 +115,17 @@ scan_shift, hold at FF    +5.2 ps                    +5.2 ps                    
 Flat timing reads 2.1 ps worse than the cluster's run on its setup miss, with three endpoints more, on the paths from
 the lanes through the spine that sign-off also names.
 
+After ECO 1
+-----------
+
+``make own-checks-physical CHECKS_THREADS=3`` on the cluster after its ECO stage and its whole sign-off run
+(runs/rnm_cluster_eco_1.rst) failed on one check. SLVT is 731 of 29,685 cluster cells (2.46 %). The flat clock passes
+at SS (558.2 ps, skew 98.9 ps from 459.3 ps) and FF (362.1 ps, 54.0 ps). Flat func setup at SS fails at -10.3 ps on
+one input port path (``bool_in[38]`` to ``u_bool.lane_bool_in[38]``), against +8.6 ps in the cluster's own run,
+because the flat SDC's port budgets take their reference from the mean clock arrival over the lanes' registers as
+well. Flat hold and scan shift timing pass. The well check passes on both GDS files (133 n-wells and 1,068 taps in the
+lane, 3,915 n-wells and 21,691 taps in the cluster). The lane's figures are unchanged.
+
 Earlier results (placed cluster)
 --------------------------------
 

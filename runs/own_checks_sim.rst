@@ -180,8 +180,9 @@ RTL, so one run in CI serves both levels.
 Open items
 ----------
 
-* Neither check has run on a routed database. The targets take the databases that each sign-off configuration names
-  (``[files] odb``), now ``build/rnm_lane/final.odb`` and ``build/rnm_cluster/place/3_place.odb``.
+* Both scan checks have since run on the routed databases that the sign-off configurations name: the lane's
+  ``final.odb`` (8 of 8 chains) and the cluster's ``final/6_final.odb`` after ECO 1 (9 of 9 chains, 64 lockup
+  latches), by ``make scan-shift-cluster reset-x`` and in ``make signoff`` (runs/make_signoff_1.rst, on route 3).
 * The scan check is a zero-delay shift. Hold on the shift paths and the lockup latches' half cycle are left to timing
   sign-off in the scan shift mode, and capture is not simulated.
 * The reset check covers the RTL only. The four-state behaviour of the netlists is not simulated.
