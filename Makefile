@@ -55,7 +55,7 @@ lane-synth: $(LANE)/synth/1_2_yosys.v
 $(LANE)/floorplan.sig: $(LANE)/synth.sig FORCE
 	@$(call signature,$@,$(LANE)/synth.sig $(OPEN) flow/lane/floorplan.tcl,$(subst ','',$(LANE_ENV)))
 $(LANE)/grid.sig: $(LANE)/floorplan.sig FORCE
-	@$(call signature,$@,$(LANE)/floorplan.sig flow/lane/grid.tcl)
+	@$(call signature,$@,$(LANE)/floorplan.sig flow/lane/grid.tcl flow/lane/pdn.tcl)
 $(LANE)/scan.sig: $(LANE)/grid.sig FORCE
 	@$(call signature,$@,$(LANE)/grid.sig flow/lane/scan.tcl flow/common/scan_swap.tcl)
 $(LANE)/place.sig: $(LANE)/scan.sig FORCE
@@ -67,9 +67,11 @@ $(LANE)/repair.sig: $(LANE)/stitch.sig FORCE
 $(LANE)/report.sig: $(LANE)/repair.sig FORCE
 	@$(call signature,$@,$(LANE)/repair.sig flow/lane/report.tcl)
 $(LANE)/cts.sig: $(LANE)/repair.sig FORCE
-	@$(call signature,$@,$(LANE)/repair.sig flow/lane/cts.tcl flow/lane/clock_report.tcl)
-$(LANE)/global_route.sig: $(LANE)/cts.sig FORCE
-	@$(call signature,$@,$(LANE)/cts.sig flow/lane/global_route.tcl)
+	@$(call signature,$@,$(LANE)/repair.sig flow/lane/cts.tcl flow/lane/clock_report.tcl flow/lane/chains.tcl)
+$(LANE)/straps.sig: $(LANE)/cts.sig FORCE
+	@$(call signature,$@,$(LANE)/cts.sig flow/lane/straps.tcl flow/lane/pdn.tcl)
+$(LANE)/global_route.sig: $(LANE)/straps.sig FORCE
+	@$(call signature,$@,$(LANE)/straps.sig flow/lane/global_route.tcl)
 $(LANE)/route.sig: $(LANE)/global_route.sig FORCE
 	@$(call signature,$@,$(LANE)/global_route.sig flow/lane/route.tcl)
 $(LANE)/final.sig: $(LANE)/route.sig FORCE
@@ -91,7 +93,9 @@ $(LANE)/6_repair.def: $(LANE)/report.sig | $(LANE)/6_repair.odb
 	$(call lane_stage,flow/lane/report.tcl,6_report)
 $(LANE)/7_cts.odb: $(LANE)/cts.sig | $(LANE)/6_repair.odb
 	$(call lane_stage,flow/lane/cts.tcl,7_cts)
-$(LANE)/8_global_route.odb: $(LANE)/global_route.sig | $(LANE)/7_cts.odb
+$(LANE)/7_straps.odb: $(LANE)/straps.sig | $(LANE)/7_cts.odb
+	$(call lane_stage,flow/lane/straps.tcl,7_straps)
+$(LANE)/8_global_route.odb: $(LANE)/global_route.sig | $(LANE)/7_straps.odb
 	$(call lane_stage,flow/lane/global_route.tcl,8_global_route)
 $(LANE)/9_route.odb: $(LANE)/route.sig | $(LANE)/8_global_route.odb
 	$(call lane_stage,flow/lane/route.tcl,9_route)

@@ -22,6 +22,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_max_transition 250 [current_design]
 set_load 5 [all_outputs]
 
 set core [at_mean_arrival clk]

@@ -16,6 +16,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_max_transition 250 [current_design]
 set_load 5 [all_outputs]
 
 # every port

@@ -76,3 +76,189 @@ proc write_scan_chains {block file_name source} {
   close $file
   return $total
 }
+
+# chain order by clock leaf
+# A scan link between flops of two leaves sees their skew and the derate on both branches, and nearly every such
+# link took a hold buffer. Once the tree is built, each chain is laid anew over whole leaves: leaves are taken west to
+# east into chains of equal length, a leaf is split only where a chain ends, and a chain climbs over the leaves of
+# its west half and comes back down over those of its east half. Within a leaf, each flop is followed by its nearest
+# remaining neighbour. Buffers that only drove the old scan links go.
+proc leaf_groups {block} {
+  set groups {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDFH* $master]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend groups [[$inst findITerm CLK] getNet] \
+      [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [dict values $groups]
+}
+
+proc centroid {flops} {
+  set x 0
+  set y 0
+  foreach flop $flops {
+    incr x [lindex $flop 1]
+    incr y [lindex $flop 2]
+  }
+  return [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]]
+}
+
+proc nearest_walk {flops x y} {
+  set order {}
+  while {[llength $flops]} {
+    set best 0
+    set best_distance -1
+    set index 0
+    foreach flop $flops {
+      set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    set flop [lindex $flops $best]
+    set flops [lreplace $flops $best $best]
+    lassign $flop inst x y
+    lappend order $inst
+  }
+  return $order
+}
+
+proc order_chains_by_leaf {block count} {
+  set groups [lmap group [leaf_groups $block] {list [centroid $group] $group}]
+  set groups [lsort -integer -index {0 0} $groups]
+  set total 0
+  foreach group $groups {
+    incr total [llength [lindex $group 1]]
+  }
+
+  # leaves to chains, west to east
+  set chains {}
+  set chain {}
+  set filled 0
+  foreach group $groups {
+    set flops [lsort -integer -index 1 [lindex $group 1]]
+    while {[llength $flops]} {
+      set target [expr {([llength $chains] + 1) * $total / $count}]
+      set room [expr {$target - $filled}]
+      if {[llength $chains] == $count - 1} {
+        set room [llength $flops]
+      }
+      set taken [lrange $flops 0 [expr {$room - 1}]]
+      set flops [lrange $flops $room end]
+      lappend chain $taken
+      incr filled [llength $taken]
+      if {$filled == $target && [llength $chains] < $count - 1} {
+        lappend chains $chain
+        set chain {}
+      }
+    }
+  }
+  lappend chains $chain
+
+  # up the west half, down the east half
+  set ordered {}
+  foreach chain $chains {
+    set keyed [lsort -integer -index {0 0} [lmap part $chain {list [centroid $part] $part}]]
+    set half [expr {[llength $keyed] / 2}]
+    set up [lsort -integer -index {0 1} [lrange $keyed 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index {0 1} [lrange $keyed $half end]]
+    set x [lindex $keyed 0 0 0]
+    set y 0
+    set order {}
+    foreach part [concat $up $down] {
+      set walk [nearest_walk [lindex $part 1] $x $y]
+      lappend order {*}$walk
+      set box [[lindex $walk end] getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    lappend ordered $order
+  }
+  return $ordered
+}
+
+proc restitch_chains {block chains} {
+  set old_drivers {}
+  set links 0
+  set k 0
+  foreach order $chains {
+    set buffer [$block findInst "scan_in_buffer_$k"]
+    if {$buffer eq "NULL"} {
+      error "no scan_in_buffer_$k"
+    }
+    set net [[$buffer findITerm Y] getNet]
+    foreach inst $order {
+      set input [$inst findITerm SI]
+      set old [$input getNet]
+      if {$old ne "NULL" && $old ne $net} {
+        set driver [$old getFirstOutput]
+        if {$driver ne "NULL"} {
+          set driver_inst [$driver getInst]
+          if {![[$driver_inst getMaster] isSequential] && $driver_inst ne $buffer} {
+            dict set old_drivers $driver_inst 1
+          }
+        }
+        $input disconnect
+        $input connect $net
+      }
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_chain_${k}_[$inst getName]"]
+        [$inst findITerm QN] connect $net
+      }
+      incr links
+    }
+    set port_net [[$block findBTerm "scan_out\[$k\]"] getNet]
+    set port_buffer [[$port_net getFirstOutput] getInst]
+    set input [$port_buffer findITerm A]
+    set old [$input getNet]
+    if {$old ne $net} {
+      set driver [$old getFirstOutput]
+      if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+        dict set old_drivers [$driver getInst] 1
+      }
+      $input disconnect
+      $input connect $net
+    }
+    incr k
+  }
+
+  # buffers left without loads
+  set removed 0
+  set destroyed {}
+  set pending [dict keys $old_drivers]
+  while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    if {[dict exists $destroyed $inst] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      continue
+    }
+    set upstream {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && ![[[$driver getInst] getMaster] isSequential]} {
+          lappend upstream [$driver getInst]
+        }
+      }
+    }
+    dict set destroyed $inst 1
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    incr removed
+    lappend pending {*}$upstream
+  }
+  puts "scan: $links flops restitched in [llength $chains] chains of [lmap chain $chains {llength $chain}],\
+    $removed buffers removed"
+}

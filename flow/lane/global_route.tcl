@@ -1,5 +1,5 @@
 source flow/common/open.tcl
-read_db build/rnm_lane/7_cts.odb
+read_db build/rnm_lane/7_straps.odb
 set ::clock_tree_built 1
 read_sdc constraints/func/rnm_lane.sdc
 source $platform/setRC.tcl
@@ -17,12 +17,13 @@ global_route -congestion_report_file build/rnm_lane/reports/congestion.rpt -verb
 
 # repair on routed wires
 # Slew, setup and hold are repaired again on the global routes, and the wires of moved cells are routed again. The
-# slew margin covers the extracted wires, on which a BUFx10 with 96 loads read 336 ps against the 320 ps limit.
+# slew margin covers the extracted wires, on which the scan enable's last loads read 254 ps at FF against the SDC's
+# 250 ps after a repair with 15 % of margin.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
-repair_design -slew_margin 15 -cap_margin 10
+repair_design -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 5 -max_utilization 62
 repair_timing -hold -hold_margin 12 -max_utilization 62
 detailed_placement

@@ -31,6 +31,9 @@ foreach inst [$block getInsts] {
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
   }
 }
+foreach vt {L R SL} {
+  dict incr counts vt_$vt 0
+}
 foreach key [lsort [dict keys $counts]] {
   puts [format "cells %-10s %6d" $key [dict get $counts $key]]
 }
