@@ -5,16 +5,22 @@ SIGNOFF_JOBS       ?= 8
 SIGNOFF_LANE_JOBS  ?= 4
 
 # whole sign-off runs
+# The command exits 0 for OPEN as for PASS, so a run counts as passed only when its last line is SIGNOFF PASS.
+signed_off = test "$$(jq -r .verdict $1/report.json)" = PASS
+
 signoff-lane: $(LANE)/final.gds
 	signoff run signoff/rnm_lane.toml -j $(SIGNOFF_LANE_JOBS) --out $(SIGNOFF_OUT)/rnm_lane
+	$(call signed_off,$(SIGNOFF_OUT)/rnm_lane)
 
 signoff-cluster: $(CLUSTER)/final/6_final.gds
 	signoff run signoff/rnm_cluster.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rnm_cluster
+	$(call signed_off,$(SIGNOFF_OUT)/rnm_cluster)
 
 # every level from its sources to GDS, then the command and the project's own checks
 # The cluster takes the routed lane's views. Each step runs even when an earlier check fails, so one pass lists every
 # miss: a step writes its exit status to build/signoff/steps/STEP and always succeeds towards make, and the target
-# fails at the end if any step failed. Steps that don't depend on each other run side by side (the lane's sign-off
+# fails at the end if any step failed. A sign-off step fails on any verdict but SIGNOFF PASS, and its verdict
+# stands in the last column. Steps that don't depend on each other run side by side (the lane's sign-off
 # beside the cluster's flow, the simulations beside the cluster's sign-off); build/signoff/steps.txt lists
 # each step's exit status and its start and end times.
 ROUTED_LANE = LANE_ABSTRACT_ODB=$(LANE)/final.odb LANE_ABSTRACT_SPEF=$(LANE)/views/rnm_lane_%.spef
@@ -31,7 +37,9 @@ $(addprefix $(STEP)/,$(SIGNOFF_STEPS)):
 	mkdir -p $(STEP) $(SIGNOFF_OUT)/logs
 	start=$$(date -u +%FT%TZ); \
 	$(MAKE) -j 1 --no-print-directory $(notdir $@) $(ROUTED_LANE) > $(SIGNOFF_OUT)/logs/$(notdir $@).log 2>&1; \
-	echo "$(notdir $@) $$? $$start $$(date -u +%FT%TZ)" > $@
+	status=$$?; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/logs/$(notdir $@).log | tail -1 | tr ' ' _); \
+	echo "$(notdir $@) $$status $$start $$(date -u +%FT%TZ) $${verdict:--}" > $@
 
 signoff:
 	rm -rf $(STEP)
