@@ -47,6 +47,9 @@ port                         dir   width    clock    function
 ============================ ===== ======== ======== ==============================================
 
 Every functional input and output is registered at the cluster edge.
+Port timing on each clock counts from one reference, the mean clock arrival at the cluster's own registers of that clock.
+The lanes' registers and the program memories are not part of that mean, whether the lanes are timed as macros or flat.
+An input delay or output delay given for a port of the cluster is measured from that arrival.
 ``step_start`` is taken as a level on each edge, so the host drives it high for one ``clk`` cycle for each step.
 In functional operation ``scan_en`` and ``test_mode`` are low.
 

@@ -297,13 +297,17 @@ Clock
 -----
 
 The ``clk`` pin is at the southwest corner.
-The trunk rises in the west channel to the spine, runs along the spine to its centre and splits there as an H-tree to the four lane columns.
-Each tap sits in the spine at the middle of its column and feeds the clock pins of the column's two lanes, which are at the middle of their spine edges.
-The longest path is near 560 um, made of 125 um in the west channel, 220 um along the spine, 170 um of H-tree and 47 um to a lane pin.
+The trunk's first buffer stands at the pin and drives up the west channel and along the spine's centre line to the gap after the first column.
+From there the trunk runs to the spine's middle and splits as an H-tree, at the gaps between the outer memory pairs and again at the middle of each column.
+Each of these four taps drives the clock pins of its column's two lanes straight across the spine, which are at the middle of their spine edges.
+Five buffers stand between the pin and a lane, on a path near 560 um long: 125 um in the west channel, 225 um along the spine, 170 um of H-tree and 45 um to a lane pin.
 
-The trunk uses M6 and M7 at double width and spacing.
+The trunk uses M6 and M7 at four times the least width and double spacing.
 Its buffers are placed in the spine and channels, away from the memories and from the lanes' multiplier rows, where the IR drop is highest.
-The spine's flops and the memories hang on leaf trees balanced to the mean flop arrival inside the lanes.
+The lane's own tree is deeper than a column's spine tree, so the spine's registers take their clock one stage earlier, from the H-tree branch beside the tap.
+The tree builder hangs some registers on upper levels of a tree, and these are moved down to the nearest leaf of the same tree.
+Leaves that still end well ahead of the others take a buffer after their driver.
+The memories are clocked about 80 ps ahead of the registers, from the spine tree net that arrives nearest to that.
 ``hclk`` drives only the AHB slave and its side of the crossing, on its own small tree.
 
 ===================================== ====================== ======
@@ -354,7 +358,8 @@ The sustained run gives the activity for the second IR map at each level.
 
 Hot spots are cleared with local straps and vias and by moving clock buffers.
 The workload, the clock and the lane's function are kept as they are.
-Straps added in the lane go over the multiplier rows, which concentrate the current, and stay off the state file's read fan-out on M5 and M6 where possible.
+Straps added in the lane go over the multiplier rows and the accumulators, which concentrate the current, and along the south edge, and stay off the state file's read fan-out on M5 and M6.
+Each is a second M5 pair halfway between the grid's pairs, laid once the tree is built so that the areas are found from the placed cells.
 Each hot spot and what cleared it is kept in a run record.
 
 Timing targets

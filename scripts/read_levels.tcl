@@ -156,6 +156,35 @@ if {[llength $bare]} {
 }
 
 # constraints
+# Port budgets count from the mean clock arrival at the cluster's own registers, as in the cluster's run, where the
+# lanes are macros. Flat, at_mean_arrival would count the lanes' registers into that mean as well, so the registers
+# inside a lane copy are left out of it here, and the SDC's own load of the helper is skipped so that this stands.
 set ::clock_tree_built 1
-source $sdc
+if {$level eq "rnm_cluster"} {
+  source /opt/signoff/sdc.tcl
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set lanes [lmap copy [get_cells -filter "ref_name == rnm_lane" *] {get_full_name $copy}]
+    set found {}
+    dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+      dict for {pin corners} $pins {
+        if {[lindex [split [sta::get_full_name $pin] /] 0] ni $lanes} {
+          dict set found $clock $pin $corners
+        }
+      }
+    }
+    return $found
+  }
+  rename source flat_source
+  proc source {file args} {
+    if {$file ne "/opt/signoff/sdc.tcl"} {
+      uplevel 1 [list flat_source $file {*}$args]
+    }
+  }
+  flat_source $sdc
+  rename source {}
+  rename flat_source source
+} else {
+  source $sdc
+}
 set_propagated_clock [all_clocks]

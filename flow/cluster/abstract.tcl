@@ -44,6 +44,13 @@ read_sdc $::env(LANE_SDC)
 rename set_driving_cell {}
 rename lane_set_driving_cell set_driving_cell
 
+# scan arcs
+# One set of views serves both modes, so scan_en and test_mode are left free: the model then holds the arcs of the
+# scan path (scan_in to the first flop, the last flop to scan_out) beside the functional ones, and the cluster's
+# shift mode times the links into and out of each lane. The cluster's own case analysis still selects the mode.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
 # parasitics and clock
 source $platform/setRC.tcl
 if {[info exists ::env(LANE_SPEF)] && $::env(LANE_SPEF) ne ""} {

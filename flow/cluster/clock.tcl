@@ -1,4 +1,5 @@
 source flow/cluster/open.tcl
+source flow/cluster/chains.tcl
 set cluster $::env(CLUSTER_DIR)
 read_db $cluster/place/3_place.odb
 read_sdc constraints/func/rnm_cluster.sdc
@@ -139,22 +140,22 @@ set clock_buffers {}
 set trunk_nets [list $clock]
 
 # trunk
-# From the pin at the southwest corner the trunk rises in the west channel to the spine's centre line and runs along
-# it to the spine's middle, where an H-tree splits it in two at the gaps between the memory pairs of the outer
-# columns and again at the middle of each column, the taps. Every buffer stands in a channel, a memory gap or the
-# spine's logic, and no stretch is longer than about 120 um.
+# The first buffer stands at the pin in the southwest corner, so the port's driver sees a short stub, and drives the
+# trunk up the west channel and along the spine's centre line to the gap after the first column. From there the trunk
+# runs on to the spine's middle, where an H-tree splits it at the gaps between the memory pairs of the outer columns
+# and again at the middle of each column, the taps. Each tap drives its column's two lane clock pins straight across
+# the spine, so five buffers stand between the pin and a lane. Every buffer stands in a channel, a memory gap or the
+# spine's logic, off the lanes and their channels.
 set trunk_master BUFx16f_ASAP7_75t_L
 set centre_y [expr {$spine_y + $spine_height / 2}]
 set channel_x [expr {$west_x / 2}]
-set port_box [[$block findBTerm clk] getBBox]
-set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 proc gap_x {column} {
   expr {[column_x $column] + $::lane_width + ($::lane_pitch - $::lane_width) / 2}
 }
 
+set port_box [[$block findBTerm clk] getBBox]
+set port_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
 set net [clock_buffer clock_corner $trunk_master $channel_x $port_y $clock]
-lappend trunk_nets $net
-set net [clock_buffer clock_spine_west $trunk_master $channel_x $centre_y $net]
 lappend trunk_nets $net
 set net [clock_buffer clock_feed $trunk_master [gap_x 0] [expr {$centre_y + 2.0}] $net]
 lappend trunk_nets $net
@@ -165,20 +166,20 @@ set branches [list [clock_buffer clock_branch_west $trunk_master [gap_x 0] [expr
 lappend trunk_nets {*}$branches
 
 # taps
-# Each tap drives its column's two lane clock pins through a buffer beside each pin, and the spine's registers
-# through a branch of their own, whose tree is built below.
+# Each tap drives its column's two lane clock pins. The spine's registers of the column take a root of their own
+# beside the tap, fed from the same branch one stage earlier, because their tree below is deeper than the lane's own.
 set spine_nets {}
+set taps {}
 foreach column {0 1 2 3} {
   set x [dict get $pin_x $column]
   set tap [clock_buffer clock_tap_$column $trunk_master $x $centre_y [lindex $branches [expr {$column / 2}]]]
   lappend trunk_nets $tap
+  dict set taps $column $tap
   foreach entry [dict get $lane_pins $column] {
-    lassign $entry iterm pin_x_at pin_y
-    set side [expr {$pin_y > $centre_y ? "north" : "south"}]
-    set near [expr {$pin_y > $centre_y ? $pin_y - 1.0 : $pin_y + 0.5}]
-    $iterm connect [clock_buffer clock_lane_${column}_$side BUFx24_ASAP7_75t_L $pin_x_at $near $tap]
+    [lindex $entry 0] connect $tap
   }
-  set spine [clock_buffer clock_spine_$column $trunk_master $x [expr {$centre_y - 4.0}] $tap]
+  set spine [clock_buffer clock_spine_$column $trunk_master $x [expr {$centre_y - 4.0}] \
+    [lindex $branches [expr {$column / 2}]]]
   foreach iterm [dict get $spine_sinks $column] {
     $iterm connect $spine
   }
@@ -187,8 +188,8 @@ foreach column {0 1 2 3} {
 global_connect
 
 # trunk rule
-# Double width and spacing on M6 and M7 halve the trunk's resistance and its coupling.
-create_ndr -name clock_trunk -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# Four times the least width on M6 and M7 quarters the trunk's resistance, and double spacing halves its coupling.
+create_ndr -name clock_trunk -width {M6 0.128 M7 0.128} -spacing {M6 0.064 M7 0.064}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -213,6 +214,65 @@ foreach inst [$block getInsts] {
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -root_buf BUFx12f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -apply_ndr none
+
+# registers at the leaf level
+# The tree builder hangs some registers and lockup latches (and the inverters ahead of latches) on nets of its upper
+# levels near a branch point, or beside the clock gates on the gates' own shallow tree, where they are clocked up to
+# 90 ps ahead of the leaf level. Each such sink moves to the register leaf (a net that drives neither a buffer nor a
+# clock gate) of the same spine tree whose driver is nearest to it. Clock gates stay where the builder put them.
+proc tree_nets_below {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets {*}[tree_nets_below $output]
+      }
+    }
+  }
+  return $nets
+}
+
+set moved 0
+foreach column {0 1 2 3} {
+  set leaves {}
+  set others {}
+  foreach net [tree_nets_below [[[$block findInst clock_spine_$column] findITerm Y] getNet]] {
+    set drives_tree 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+        set drives_tree 1
+      }
+    }
+    if {$drives_tree} {
+      lappend others $net
+    } else {
+      lassign [[[$net getFirstOutput] getInst] getLocation] x y
+      lappend leaves [list $net $x $y]
+    }
+  }
+  foreach net $others {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(SDF|DLL|INV|CKINV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set best ""
+      foreach leaf $leaves {
+        set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance [lindex $leaf 0]]
+        }
+      }
+      $iterm disconnect
+      $iterm connect [lindex $best 1]
+      incr moved
+    }
+  }
+}
+puts "registers moved to the leaf level: $moved"
 
 # memories on the register tree
 # Each memory's clock pin joins the leaf net of the spine's own tree whose buffer is nearest to it.
@@ -270,77 +330,72 @@ join_strip
 detailed_placement -max_displacement {100 50}
 
 # balance
-# Every leaf net of the register trees, and every column's lanes, is brought to the lanes' latest mean flop arrival
-# (clock pin plus the lane's own mean insertion) as the tree first stands, since holding the lanes back would add
-# to their insertion, already the largest. Early leaves get a buffer after their driver and early lanes one ahead of
-# their column's two lane buffers, a pass at a time. A leaf net can also drive buffers of the tree below it, so the
-# delay buffer takes only the net's registers and memories, or the branches below would slip a buffer a pass.
+# The tree builder ends some branches of a spine tree a level or two above the others, so their registers are clocked
+# up to 120 ps ahead of the rest. A leaf more than 60 ps ahead of the latest leaf of the register trees, or of the
+# lanes' latest flop, takes a buffer after its driver for its registers and latches, a pass at a time. A leaf net can
+# also drive buffers of the tree below it, so the delay buffer takes only the net's registers, or the branches below
+# would slip a buffer a pass.
 source flow/cluster/clock_report.tcl
 source flow/cluster/clock_leaves.tcl
 lassign [lane_insertion] lane_min lane_max
 set lane_mean [expr {($lane_min + $lane_max) / 2.0}]
 set_propagated_clock [all_clocks]
 
-proc lane_arrivals {} {
-  set found {}
-  foreach column {0 1 2 3} {
-    set times {}
-    foreach side {north south} {
-      set lane_pin [[[[ord::get_db_block] findInst clock_lane_${column}_$side] findITerm Y] getNet]
-      foreach iterm [$lane_pin getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq "rnm_lane"} {
-          lappend times [expr {[get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise] + $::lane_mean}]
-        }
-      }
-    }
-    dict set found $column [tcl::mathfunc::max {*}$times]
-  }
-  return $found
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
+set lane_latest 0.0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rnm_lane"] -filter "name == clk"] {
+  set lane_latest [expr {max($lane_latest, [get_property $pin arrival_max_rise] + $lane_max)}]
+}
 set delay_master BUFx12f_ASAP7_75t_L
-for {set pass 0} {$pass < 12} {incr pass} {
+set balanced 0
+for {set pass 0} {$pass < 6} {incr pass} {
   estimate_parasitics -placement
-  set leaves [leaf_arrivals]
-  set lanes [lane_arrivals]
-  set sorted [lsort -real [dict values $leaves]]
-  if {$pass == 0} {
-    set target [tcl::mathfunc::max {*}[dict values $lanes]]
+  set leaves {}
+  dict for {name arrival} [leaf_arrivals] {
+    if {![string match *clock_memory* $name]} {
+      dict set leaves $name $arrival
+    }
   }
-  puts [format "balance pass %d: leaves %.1f to %.1f ps, lanes %s, target %.1f ps" $pass [lindex $sorted 0] \
-    [lindex $sorted end] [lmap value [dict values $lanes] {format %.1f $value}] $target]
+  set latest [expr {max($lane_latest, [tcl::mathfunc::max {*}[dict values $leaves]])}]
   set inserted 0
   dict for {name arrival} $leaves {
-    if {$arrival < $target - 10.0} {
+    if {$arrival < $latest - 60.0} {
       set sinks {}
       foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
-        if {[regexp {^(SDF|DLL|fakeram)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        if {[regexp {^(SDF|DLL)} [get_property [get_cells -of_objects $pin] ref_name]]} {
           lappend sinks [get_full_name $pin]
         }
       }
-      insert_buffer -buffer_cell $delay_master -net $name -load_pins $sinks \
-        -buffer_name clock_balance_${pass}_$inserted
-      incr inserted
+      if {[llength $sinks]} {
+        insert_buffer -buffer_cell $delay_master -net $name -load_pins $sinks \
+          -buffer_name clock_balance_${pass}_$inserted
+        incr inserted
+      }
     }
   }
-  dict for {column arrival} $lanes {
-    if {$arrival < $target - 10.0} {
-      set feed [[[$block findInst clock_lane_${column}_north] findITerm A] getNet]
-      lassign [[$block findInst clock_lane_${column}_north] getLocation] x y
-      insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -net [$feed getName] \
-        -load_pins [list clock_lane_${column}_north/A clock_lane_${column}_south/A] \
-        -location [list [ord::dbu_to_microns $x] [expr {$centre_y + 6.0 + $pass}]] \
-        -buffer_name clock_lane_delay_${column}_$pass -net_name clock_lane_delay_${column}_$pass
-      incr inserted
-    }
-  }
+  puts [format "balance pass %d: latest %.1f ps, %d leaves delayed" $pass $latest $inserted]
+  incr balanced $inserted
   if {$inserted == 0} {
-    foreach {name arrival} [lrange [lsort -stride 2 -index 1 -real -decreasing $leaves] 0 9] {
-      puts [format "late leaf %-60s %.1f ps" $name $arrival]
-    }
     break
   }
 }
+puts "balance buffers: $balanced"
+
+# lanes' mean flop arrival, the memories' reference
+set target 0.0
+foreach column {0 1 2 3} {
+  set lanes {}
+  foreach pin [get_pins -of_objects [get_nets [[dict get $taps $column] getName]] -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "rnm_lane"} {
+      lappend lanes [expr {[get_property $pin arrival_max_rise] + $lane_mean}]
+    }
+  }
+  set target [expr {max($target, [mean $lanes])}]
+}
+puts [format "lanes' latest mean flop arrival %.1f ps" $target]
 # memories ahead of the registers
 # A memory holds its inputs for 50 ps, which would take some six hold buffers on each of its 140 inputs. Its clock is
 # therefore taken from the net of its column's register tree that arrives nearest to 80 ps before the registers,
@@ -372,7 +427,7 @@ foreach iterm $memory_pins {
         set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
         lassign [[$driver getInst] getLocation] x y
         set distance [ord::dbu_to_microns [expr {abs($x - [$box xMin]) + abs($y - [$box yMin])}]]
-        set cost [expr {abs($arrival + 15.0 - ($target - $memory_lead)) + 0.3 * $distance}]
+        set cost [expr {abs($arrival + 15.0 - ($target - $memory_lead)) + 1.0 * $distance}]
         if {$best eq "" || $cost < [lindex $best 0]} {
           set best [list $cost $net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
         }
@@ -384,6 +439,9 @@ foreach iterm $memory_pins {
   puts "[[$iterm getInst] getName] clocked from [$net getName]"
 }
 global_connect
+
+# scan chains by leaf
+restitch_top_chains $block
 
 join_strip
 detailed_placement -max_displacement {100 50}

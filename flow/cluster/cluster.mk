@@ -74,7 +74,8 @@ $(eval $(call cluster_step,floorplan,$(CLUSTER)/synth.sig $(LANE_VIEWS)/abstract
 $(eval $(call cluster_step,macros,$(CLUSTER)/floorplan.sig))
 $(eval $(call cluster_step,grid,$(CLUSTER)/macros.sig))
 $(eval $(call cluster_step,scan,$(CLUSTER)/grid.sig flow/common/scan_swap.tcl))
-$(eval $(call cluster_step,global_place,$(CLUSTER)/scan.sig flow/cluster/strip.tcl flow/cluster/clock_report.tcl))
+$(eval $(call cluster_step,global_place,$(CLUSTER)/scan.sig flow/cluster/strip.tcl flow/cluster/clock_report.tcl \
+  flow/cluster/chains.tcl))
 $(eval $(call cluster_step,detail_place,$(CLUSTER)/global_place.sig))
 $(eval $(call cluster_step,repair,$(CLUSTER)/detail_place.sig flow/cluster/report.tcl flow/cluster/clock_report.tcl))
 
@@ -101,7 +102,8 @@ cluster-scan: $(CLUSTER)/place/3_1_scan.odb
 cluster-place: $(CLUSTER)/place/3_place.odb
 
 # clock tree, repair after the tree, routing and fill
-$(eval $(call cluster_step,clock,$(CLUSTER)/repair.sig flow/cluster/clock_report.tcl flow/cluster/clock_leaves.tcl flow/cluster/strip.tcl))
+$(eval $(call cluster_step,clock,$(CLUSTER)/repair.sig flow/cluster/clock_report.tcl flow/cluster/clock_leaves.tcl flow/cluster/strip.tcl \
+  flow/cluster/chains.tcl))
 $(eval $(call cluster_step,timing,$(CLUSTER)/clock.sig flow/cluster/strip.tcl flow/cluster/clock_report.tcl))
 $(eval $(call cluster_step,groute,$(CLUSTER)/timing.sig flow/cluster/clock_report.tcl flow/cluster/clock_leaves.tcl \
   flow/cluster/clock_trim.tcl flow/cluster/route_setup.tcl flow/cluster/strip.tcl))

@@ -194,7 +194,7 @@ puts "eco: $moved clock sinks moved to nearer leaves, $repeaters repeaters for t
 # The cluster's registers must stand within the skew limit of the lanes' latest flop. Those earlier than that less
 # 8 ps of margin take a delay buffer on their leaf. Arrivals here carry the SDC's 5% late derate.
 set derate 1.05
-set skew_limit 100.0
+set skew_limit 90.0
 lassign [lane_insertion] lane_min lane_max
 set lane_latest 0.0
 foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rnm_lane"] -filter "name == clk"] {
@@ -228,10 +228,9 @@ puts [format "eco: lanes' latest flop %.1f ps, floor %.1f ps, %d registers on %d
 # repair on the extracted parasitics
 # The extraction holds only the nets that exist, and the resizer times a net that it creates with no wire at all, so
 # a buffer that repair_design or setup repair inserts comes out undersized once routed. Slew and setup are therefore
-# repaired by sizing only, which keeps every net and its parasitics. A driver of a pin over its slew limit, here
-# tightened to 300 ps for margin, takes the next larger drive of its kind until no pin is over. Hold buffers are
-# short and stay beside their endpoints.
-set_max_transition 300 [current_design]
+# repaired by sizing only, which keeps every net and its parasitics. A driver of a pin over its slew limit (the SDC's
+# 250 ps or the Liberty's) takes the next larger drive of its kind until no pin is over. Hold buffers are short and
+# stay beside their endpoints.
 set upsized 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set drivers [slew_drivers]
@@ -247,7 +246,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     }
   }
 }
-puts "eco: $upsized drivers upsized for slew, [llength [slew_violators]] pins left over 300 ps"
+puts "eco: $upsized drivers upsized for slew, [llength [slew_violators]] pins left over their limit"
 repair_timing -setup -setup_margin 8 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 

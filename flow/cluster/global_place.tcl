@@ -1,4 +1,5 @@
 source flow/cluster/open.tcl
+source flow/cluster/chains.tcl
 set cluster $::env(CLUSTER_DIR)
 read_db $cluster/place/3_1_scan.odb
 read_sdc constraints/func/rnm_cluster.sdc
@@ -27,24 +28,6 @@ set block [ord::get_db_block]
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # clock domain of each flop
-proc clock_root {net} {
-  foreach bterm [$net getBTerms] {
-    return [$bterm getName]
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      foreach pin {CLK A} {
-        set input [$inst findITerm $pin]
-        if {$input ne "NULL"} {
-          return [clock_root [$input getNet]]
-        }
-      }
-    }
-  }
-  return ""
-}
-
 set flops {clk {} hclk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -55,50 +38,6 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is clocked from '$root'"
   }
   dict lappend flops $root $inst
-}
-
-# shift units
-# A flop whose only load is the D pin of another flop of its clock is followed by it in the chain, so a
-# synchronizer's first stage feeds nothing but its second stage and no chain ends on it.
-proc units {members} {
-  set member [dict create]
-  foreach inst $members {
-    dict set member $inst 1
-  }
-  set next [dict create]
-  set has_previous [dict create]
-  foreach inst $members {
-    set output [[$inst findITerm QN] getNet]
-    if {$output eq "NULL"} {
-      continue
-    }
-    set loads {}
-    foreach iterm [$output getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] == 1 && [[lindex $loads 0] getMTerm] ne "NULL"
-        && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
-      set follower [[lindex $loads 0] getInst]
-      if {[dict exists $member $follower] && ![dict exists $has_previous $follower]} {
-        dict set next $inst $follower
-        dict set has_previous $follower 1
-      }
-    }
-  }
-  set found {}
-  foreach inst $members {
-    if {[dict exists $has_previous $inst]} {
-      continue
-    }
-    set unit [list $inst]
-    while {[dict exists $next [lindex $unit end]]} {
-      lappend unit [dict get $next [lindex $unit end]]
-    }
-    lappend found $unit
-  }
-  return $found
 }
 
 # serpentine order
@@ -145,15 +84,6 @@ proc stitch {segment first_net} {
 # The clk flops of the top are cut into eight segments of whole units. Each goes into its chain at the link, from
 # the scan input or a lane's lockup latch to the next lane or the scan output, that passes nearest to it, and is
 # followed by a lockup latch of its own where a lane comes next.
-proc centre {object} {
-  set box [$object getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
 proc link_ends {net} {
   set ends {}
   foreach iterm [$net getITerms] {

@@ -65,8 +65,9 @@ foreach inst [concat [dict values $lanes] [dict values $memories]] {
 }
 
 # well taps, with rows cut around the macros
+# The cluster takes the lane's tap cell, so that a well check of the merged layout knows one tap cell at both levels.
 set halo [expr {round($::env(MACRO_HALO) / 0.054) * 0.054}]
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo -halo_width_y $::env(MACRO_HALO)
 
 # boolean strip

@@ -11,8 +11,8 @@ source flow/cluster/slew.tcl
 
 # threshold swap for slew
 # A driver of a pin still over its slew limit after the routed repair takes the next faster threshold of the same
-# cell, which has the same outline and pins, so the wires stay as routed. The limit is tightened to 310 ps for margin.
-set_max_transition 310 [current_design]
+# cell, which has the same outline and pins, so the wires stay as routed. The limit is the SDC's 250 ps or the
+# Liberty's, and setup and hold are timed again after the swap.
 set swapped 0
 for {set pass 0} {$pass < 2} {incr pass} {
   set drivers [slew_drivers]
@@ -26,6 +26,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
   }
 }
-puts "swap: $swapped drivers to a faster threshold, [llength [slew_violators]] pins left over 310 ps"
+puts "swap: $swapped drivers to a faster threshold, [llength [slew_violators]] pins left over their limit"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 write_db $cluster/route/5_4_swap.odb
