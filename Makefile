@@ -167,4 +167,4 @@ ci: lane-check lane-early cluster-early
 
 -include flow/cluster/cluster.mk
 
--include scripts/checks.mk scripts/sims.mk scripts/ir.mk scripts/wells.mk flow/signoff.mk
+-include scripts/checks.mk scripts/sims.mk scripts/ir.mk flow/signoff.mk

@@ -51,8 +51,26 @@ sign-off check ``power,ir``    14.015 mW  2.464 mV   2.637 mV
 own flow                       14.046 mW  2.46 mV    2.65 mV
 ============================== ========== ========== ==========
 
-Results
--------
+Results on lane route 4 and cluster route 4
+-------------------------------------------
+
+The maps in ``runs/`` are now those of lane route 4 and cluster route 4 (``make ir-maps-lane`` and
+``make ir-maps-cluster``), and the figures below replace the ones that follow for those databases:
+
+=========== =========== ======== ======== ======== ============================================
+level       workload    power    VDD      VSS      worst place
+=========== =========== ======== ======== ======== ============================================
+rnm_lane    power virus 13.2 mW  1.662 mV 1.799 mV ``clkbuf_4_3_0_clk_regs`` at (47.5, 21.6) um
+rnm_lane    sustained   5.90 mW  1.395 mV 1.496 mV ``clkbuf_1_0__f_clk`` at (36.9, 32.9) um
+rnm_cluster power virus 182.8 mW 9.738 mV 8.479 mV the supply nodes of ``u_lane_4`` and ``u_lane_2``
+rnm_cluster sustained   117.8 mW 6.042 mV 5.619 mV ``u_pmem_4`` and ``u_pmem_1``
+=========== =========== ======== ======== ======== ============================================
+
+Each passes its level's share. The hot spots and what cleared them are in runs/hot_spots.rst, and the stacked drop
+of both levels in runs/rnm_cluster_signoff_4.rst.
+
+Results of the earlier databases
+--------------------------------
 
 The lane's routed database was rebuilt during this work, so both versions are listed, newest first. The lane's
 database is named by the first eight digits of its SHA-256.

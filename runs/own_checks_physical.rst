@@ -2,9 +2,10 @@ Own physical checks: SLVT, utilization, channels, clock tree, flat timing and we
 =======================================================================================
 
 Five targets of the requirements are not measured by the sign-off command, so the project holds them with its own
-scripts. A sixth script stands in for the command's n-well check at the cluster, which can't serve a level that
-places hardened lanes (see below). Each script has a make target, and ``make own-checks-physical`` runs all six in
-turn and fails when any of them fails. A script fails with exit 1 on a violation, and also when an input is missing or can't be read.
+scripts. A sixth script, ``scripts/check_wells.py``, stood in for the command's n-well check at the cluster while the
+two levels placed different tap cells (see below); it was removed once the cluster took the lane's tap cell and the
+command's own item passed (runs/rnm_cluster_signoff_4.rst). Each script has a make target, and
+``make own-checks-physical`` runs them in turn and fails when any of them fails. A script fails with exit 1 on a violation, and also when an input is missing or can't be read.
 
 =====================  =================================  ==================================================
 target                 script                             inputs
@@ -15,10 +16,9 @@ target                 script                             inputs
 ``check-clock-tree``   ``scripts/check_clock_tree.tcl``   netlists, parasitics and rewritten Liberty of both
                                                           whole sign-off runs (``build/signoff/NAME``)
 ``flat-timing``        ``scripts/flat_timing.tcl``        the same, and the cluster run's ``report.json``
-``check-wells``        ``scripts/check_wells.py``         ``[files] gds`` of both sign-off configurations
 =====================  =================================  ==================================================
 
-The last two share ``scripts/read_levels.tcl``, which loads one level (or the cluster flat) at one corner in ``sta``.
+The clock-tree check and flat timing share ``scripts/read_levels.tcl``, which loads one level (or the cluster flat) at one corner in ``sta``.
 Every limit is a make variable whose default is the specification's figure, so a tighter value can be given on the
 command line. Logs go to ``build/checks_physical``.
 

@@ -67,7 +67,7 @@ flat-timing:
 
 own-checks-physical:
 	@status=0; \
-	for check in check-slvt check-utilization check-channels check-clock-tree flat-timing check-wells; do \
+	for check in check-slvt check-utilization check-channels check-clock-tree flat-timing; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
