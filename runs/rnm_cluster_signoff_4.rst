@@ -48,6 +48,7 @@ flat clock, SS                        insertion 560.5 ps, skew 100.0 ps (460.5 t
 flat clock, FF                        insertion 378.0 ps, skew 61.7 ps (316.3 to 378.0), each lane 28.9 ps
 flat timing, func SS setup            -0.8 ps on 1 endpoint (a lane export into the crossbar), FAIL
 flat timing, func FF hold             +5.0 ps, pass
+flat timing, scan_shift SS and FF     setup +329.6 ps, hold +5.0 ps, pass
 SLVT share                            lane 0.17 %, cluster 1.90 %
 channels                              pass
 scan shift, routed                    9 of 9 cluster chains and 8 of 8 lane chains pass

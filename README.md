@@ -40,7 +40,7 @@ Figures marked sign-off come from the command's whole run; those from the flow's
 | stacked drop, lane plus cluster, at 1.25 times the power-virus power | ≤ 19 mV a rail | VDD 14.25 mV, VSS 12.85 mV | runs/rnm_cluster_signoff_4.rst |
 | cluster DRC, LVS | pass, pass | pass, pass (wells included) | runs/rnm_cluster_signoff_4.rst (sign-off) |
 | cluster clock insertion and skew, flat with the lanes, SS and FF | ≤ 595 ps, ≤ 100 ps | SS 560.5 ps, 100.0 ps; FF 378.0 ps, 61.7 ps | runs/rnm_cluster_signoff_4.rst |
-| cluster flat timing across the hierarchy | ≥ 0 | func setup at SS -0.8 ps on one path (pending); func hold at FF +5.0 ps | runs/rnm_cluster_signoff_4.rst |
+| cluster flat timing across the hierarchy | ≥ 0 | func setup at SS -0.8 ps on one path (pending); func hold at FF +5.0 ps; scan_shift setup +329.6 ps, hold +5.0 ps | runs/rnm_cluster_signoff_4.rst |
 | IR drop, sustained workload | | lane 1.50 mV (5.9 mW), cluster 6.04 mV (117.8 mW) | runs/own_checks_ir.rst, runs/rnm_cluster_signoff_4.rst |
 | scan shift through every chain | all chains | lane 8 of 8, cluster 9 of 9, both routed | runs/rnm_cluster_signoff_4.rst |
 | no control output unknown after reset (four-state) | none | none, in four reset orders | runs/rnm_cluster_signoff_4.rst |
