@@ -1,7 +1,7 @@
 .PHONY: signoff signoff-lane signoff-cluster
 
 SIGNOFF_OUT        := build/signoff
-SIGNOFF_JOBS       ?= 8
+SIGNOFF_JOBS       ?= 10
 SIGNOFF_LANE_JOBS  ?= 4
 
 # whole sign-off runs

@@ -40,34 +40,36 @@ check-utilization:
 check-channels:
 	$(call own_check,openroad,check_channels.tcl,channels,CHANNEL_MAX_UM=$(CHANNEL_MAX_UM) CLUSTER_ODB=$(CLUSTER_ODB))
 
-# Every session runs, and the target fails afterwards if any did.
+# One session for each level, mode and corner. The sessions run side by side, and every one runs even when another
+# fails, so one pass lists every miss.
 FLAT_ENV = LANE_SIGNOFF=$(LANE_SIGNOFF) CLUSTER_SIGNOFF=$(CLUSTER_SIGNOFF) FLAT_DIR=$(CHECKS_DIR)/flat
+CHECKS_JOBS ?= 4
+CLOCK_TREE_LANE    := $(foreach corner,SS FF,clock-tree-rnm_lane-$(corner))
+CLOCK_TREE_CLUSTER := $(foreach corner,SS FF,clock-tree-rnm_cluster-$(corner))
+FLAT_SESSIONS      := $(foreach mode,func scan_shift,$(foreach corner,SS FF,flat-timing-$(mode)-$(corner)))
+.PHONY: $(CLOCK_TREE_LANE) $(CLOCK_TREE_CLUSTER) $(FLAT_SESSIONS)
+
+$(CLOCK_TREE_LANE): clock-tree-rnm_lane-%:
+	$(call own_check,sta,check_clock_tree.tcl,clock_tree_rnm_lane_$*,$(FLAT_ENV) LEVEL=rnm_lane MODE=func \
+	  CORNER=$* INSERTION_MAX_PS=$(LANE_INSERTION_MAX_PS) SKEW_MAX_PS=$(LANE_SKEW_MAX_PS) \
+	  LANE_SKEW_MAX_PS=$(LANE_SKEW_MAX_PS))
+
+$(CLOCK_TREE_CLUSTER): clock-tree-rnm_cluster-%:
+	$(call own_check,sta,check_clock_tree.tcl,clock_tree_rnm_cluster_$*,$(FLAT_ENV) LEVEL=rnm_cluster MODE=func \
+	  CORNER=$* INSERTION_MAX_PS=$(CLUSTER_INSERTION_MAX_PS) SKEW_MAX_PS=$(CLUSTER_SKEW_MAX_PS) \
+	  LANE_SKEW_MAX_PS=$(LANE_SKEW_MAX_PS))
+
+# The mode is the part of the name before the corner.
+$(FLAT_SESSIONS): flat-timing-%:
+	$(call own_check,sta,flat_timing.tcl,flat_$(subst -,_,$*),$(FLAT_ENV) MODE=$(patsubst %-SS,%,$(patsubst %-FF,%,$*)) \
+	  CORNER=$(lastword $(subst -, ,$*)))
 
 check-clock-tree:
-	@status=0; \
-	for corner in SS FF; do \
-	  ( $(call own_check,sta,check_clock_tree.tcl,clock_tree_rnm_lane_$$corner,$(FLAT_ENV) LEVEL=rnm_lane \
-	      MODE=func CORNER=$$corner INSERTION_MAX_PS=$(LANE_INSERTION_MAX_PS) SKEW_MAX_PS=$(LANE_SKEW_MAX_PS) \
-	      LANE_SKEW_MAX_PS=$(LANE_SKEW_MAX_PS)) ) || status=1; \
-	  ( $(call own_check,sta,check_clock_tree.tcl,clock_tree_rnm_cluster_$$corner,$(FLAT_ENV) LEVEL=rnm_cluster \
-	      MODE=func CORNER=$$corner INSERTION_MAX_PS=$(CLUSTER_INSERTION_MAX_PS) \
-	      SKEW_MAX_PS=$(CLUSTER_SKEW_MAX_PS) LANE_SKEW_MAX_PS=$(LANE_SKEW_MAX_PS)) ) || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory --output-sync=target -k -j $(CHECKS_JOBS) $(CLOCK_TREE_LANE) $(CLOCK_TREE_CLUSTER)
 
 flat-timing:
-	@status=0; \
-	for mode in func scan_shift; do \
-	  for corner in SS FF; do \
-	    ( $(call own_check,sta,flat_timing.tcl,flat_$${mode}_$$corner,$(FLAT_ENV) MODE=$$mode CORNER=$$corner) ) \
-	      || status=1; \
-	  done; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory --output-sync=target -k -j $(CHECKS_JOBS) $(FLAT_SESSIONS)
 
 own-checks-physical:
-	@status=0; \
-	for check in check-slvt check-utilization check-channels check-clock-tree flat-timing; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
-	exit $$status
+	$(MAKE) --no-print-directory --output-sync=target -k -j $(CHECKS_JOBS) check-slvt check-utilization \
+	  check-channels $(CLOCK_TREE_LANE) $(CLOCK_TREE_CLUSTER) $(FLAT_SESSIONS)

@@ -69,7 +69,7 @@ $(CLUSTER_LANE_LEF): $(LANE_VIEWS)/abstract.sig
 cluster-abstract: $(CLUSTER_LANE_LEF)
 
 # floorplan, macros, grid, scan swap and placement
-cluster_step = $(CLUSTER)/$1.sig: $2 FORCE ; @$$(call signature,$$@,$2 flow/cluster/$1.tcl flow/cluster/open.tcl flow/cluster/geometry.tcl $(CLUSTER_CONFIG))
+cluster_step = $(CLUSTER)/$1.sig: $2 FORCE ; @$$(call signature,$$@,$2 flow/cluster/$1.tcl flow/common/open.tcl flow/cluster/open.tcl flow/cluster/geometry.tcl $(CLUSTER_CONFIG))
 $(eval $(call cluster_step,floorplan,$(CLUSTER)/synth.sig $(LANE_VIEWS)/abstract.sig))
 $(eval $(call cluster_step,macros,$(CLUSTER)/floorplan.sig))
 $(eval $(call cluster_step,grid,$(CLUSTER)/macros.sig))

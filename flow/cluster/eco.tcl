@@ -26,46 +26,77 @@ global_route -start_incremental
 # router shorts
 # A net that the router left shorted is routed again. Where the short is against a lane, the net's cells within 3 um
 # of that lane's outline, in the narrow channels between lanes, move out of the channel into the spine, because the
-# router keeps reaching into the lane from a pin that close to its edge.
-set report [open $cluster/reports/route_drc.rpt]
-set margin [ord::microns_to_dbu 3.0]
-set spine_gap [ord::microns_to_dbu 2.0]
-foreach {match sources} [regexp -all -inline {srcs: ([^\n]*)} [read $report]] {
-  set blocks {}
-  set nets {}
-  foreach source $sources {
-    lassign [split $source :] kind name
-    if {$kind eq "net"} {
-      lappend nets $name
-    } elseif {$kind eq "inst" && [[[$block findInst $name] getMaster] isBlock]} {
-      lappend blocks [$block findInst $name]
+# router keeps reaching into the lane from a pin that close to its edge. While the net is routed again, the short's
+# layer and the layer above are blocked in a strip 0.5 um wider than the short on each side, across the lane's
+# height. On cluster route 6 the M6 landing of an M7 drop just inside a lane's east obstruction edge shorted the lane
+# in every pass; with only the short's own neighbourhood blocked, the router dropped down the same M7 track 1.2 um
+# further south (cluster route 7).
+set short_blockages {}
+proc lane_shorts {file} {
+  set block [ord::get_db_block]
+  set report [open $file]
+  set text [read $report]
+  close $report
+  set margin [ord::microns_to_dbu 3.0]
+  set spine_gap [ord::microns_to_dbu 2.0]
+  set shorted {}
+  set tech [ord::get_db_tech]
+  set widen [ord::microns_to_dbu 0.5]
+  foreach {match sources box layer} [regexp -all -inline \
+      {srcs: ([^\n]*)\n\s*bbox = (\([^\n]*\)) on Layer (\S+)} $text] {
+    set blocks {}
+    set nets {}
+    foreach source $sources {
+      lassign [split $source :] kind name
+      if {$kind eq "net" && ![[$block findNet $name] isSpecial]} {
+        lappend nets $name
+      } elseif {$kind eq "inst" && [[[$block findInst $name] getMaster] isBlock]} {
+        lappend blocks [$block findInst $name]
+      }
     }
-  }
-  foreach name $nets {
-    lappend rewired $name
-    foreach lane $blocks {
-      set box [$lane getBBox]
-      foreach iterm [[$block findNet $name] getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} {
+    if {[llength $blocks]} {
+      lassign [regexp -all -inline -- {-?[0-9]+(?:\.[0-9]+)?} $box] left bottom right top
+      set lane_box [[lindex $blocks 0] getBBox]
+      set level [[$tech findLayer $layer] getRoutingLevel]
+      foreach above [list $level [expr {$level + 1}]] {
+        set strip_layer [$tech findRoutingLayer $above]
+        if {$strip_layer eq "NULL"} {
           continue
         }
-        lassign [$inst getLocation] x y
-        if {$x < [$box xMin] - $margin || $x > [$box xMax] + $margin || $y < [$box yMin] || $y > [$box yMax]} {
-          continue
+        lappend ::short_blockages [odb::dbObstruction_create $block $strip_layer \
+          [expr {[ord::microns_to_dbu $left] - $widen}] [$lane_box yMin] \
+          [expr {[ord::microns_to_dbu $right] + $widen}] [$lane_box yMax]]
+      }
+      puts "eco: $layer and the layer above blocked across [[lindex $blocks 0] getName] at x $left to $right for\
+        [join $nets], shorted against it"
+    }
+    foreach name $nets {
+      lappend shorted $name
+      foreach lane $blocks {
+        set box [$lane getBBox]
+        foreach iterm [[$block findNet $name] getITerms] {
+          set inst [$iterm getInst]
+          if {[[$inst getMaster] isBlock]} {
+            continue
+          }
+          lassign [$inst getLocation] x y
+          if {$x < [$box xMin] - $margin || $x > [$box xMax] + $margin || $y < [$box yMin] || $y > [$box yMax]} {
+            continue
+          }
+          if {[$box yMin] > [[$block getDieArea] yCenter]} {
+            set y [expr {[$box yMin] - $spine_gap - [[$inst getMaster] getHeight]}]
+          } else {
+            set y [expr {[$box yMax] + $spine_gap}]
+          }
+          $inst setLocation $x $y
+          puts "eco: [$inst getName] of shorted net $name moved out of the channel beside [$lane getName]"
         }
-        if {[$box yMin] > [[$block getDieArea] yCenter]} {
-          set y [expr {[$box yMin] - $spine_gap - [[$inst getMaster] getHeight]}]
-        } else {
-          set y [expr {[$box yMax] + $spine_gap}]
-        }
-        $inst setLocation $x $y
-        puts "eco: [$inst getName] of shorted net $name moved out of the channel beside [$lane getName]"
       }
     }
   }
+  return [lsort -unique $shorted]
 }
-close $report
+lappend rewired {*}[lane_shorts $cluster/reports/route_drc.rpt]
 
 # wide clock leaves
 # Some leaves of the register trees take lockup latches and registers from both sides of the spine, and their far
@@ -133,6 +164,7 @@ set match 15.0
 set leaves [clock_leaf_nets]
 set moved 0
 set stranded {}
+set dense {}
 dict for {name leaf} $leaves {
   lassign $leaf origin root arrival
   set worst 0.0
@@ -142,6 +174,7 @@ dict for {name leaf} $leaves {
   if {$worst <= $slew_limit} {
     continue
   }
+  lappend dense $name
   foreach iterm [[$block findNet $name] getITerms] {
     if {![$iterm isInputSignal]} {
       continue
@@ -209,6 +242,53 @@ dict for {name iterms} $stranded {
 }
 puts "eco: $moved clock sinks moved to nearer leaves, $repeaters repeaters for the rest"
 
+# dense clock leaves
+# A leaf over the limit with all its sinks within reach keeps them (41 registers and two balance buffers on one BUFx8
+# at 87.8 ps on cluster route 6, 67.4 ps at TT). A twin of its driver, fed from the same net and placed at the
+# centroid of the registers farther from it, takes that half. Balance buffers stay on the leaf.
+set split 0
+foreach name $dense {
+  set net [$block findNet $name]
+  set driver [[$net getFirstOutput] getInst]
+  set origin [$driver getLocation]
+  set keyed {}
+  set spread 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set gap [distance [[$iterm getInst] getLocation] $origin]
+    set spread [expr {max($spread, $gap)}]
+    lappend keyed [list $gap $iterm]
+  }
+  if {[llength $keyed] < 16 || $spread > $reach} {
+    continue
+  }
+  set far [lmap item [lrange [lsort -integer -index 0 $keyed] [expr {[llength $keyed] / 2}] end] {lindex $item 1}]
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] sink_x sink_y
+    incr x $sink_x
+    incr y $sink_y
+  }
+  set twin [odb::dbInst_create $block [$driver getMaster] clock_eco_twin_$split]
+  $twin setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block clock_eco_twin_net_$split]
+  $twin_net setSigType CLOCK
+  set input [[$driver findITerm A] getNet]
+  [$twin findITerm A] connect $input
+  [$twin findITerm Y] connect $twin_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $twin_net
+  }
+  lappend rewired $name [$twin_net getName] [$input getName]
+  puts "eco: leaf $name split, [llength $far] of [llength $keyed] registers to clock_eco_twin_$split"
+  incr split
+}
+
 # lanes' latest flop
 # Arrivals here carry the SDC's 5% late derate.
 set derate 1.05
@@ -248,7 +328,8 @@ puts [format "eco: lanes' latest flop %.1f ps, %d balance buffers removed from l
 # early registers
 # The cluster's registers must stand within the skew limit of the lanes' latest flop. Those earlier than that less
 # 8 ps of margin take a delay buffer on their leaf. Lockup latches and plain flops count as well as scan flops: on
-# cluster route 4 the earliest clk register flat was a lockup latch.
+# cluster route 4 the earliest clk register flat was a lockup latch. The split leaves' twins are left out, since their
+# new nets have no wire yet and read early.
 set skew_limit 90.0
 set floor [expr {$lane_latest - ($skew_limit - 8.0) * $derate}]
 set early {}
@@ -259,6 +340,9 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock == 1"] {
   }
   set clocks [get_property $pin clocks]
   if {![llength $clocks] || [get_full_name [lindex $clocks 0]] ne "clk"} {
+    continue
+  }
+  if {[string match clock_eco_twin_net_* [[$iterm getNet] getName]]} {
     continue
   }
   if {[get_property $pin arrival_max_rise] < $floor} {
@@ -418,7 +502,53 @@ detailed_route -output_drc $cluster/reports/eco_drc.rpt -output_maze $cluster/ro
 if {![design_is_routed]} {
   error "nets left unrouted"
 }
-foreach blockage $blockages {
+
+# shorts of the ECO's own routing
+# The ECO's routing can leave a short against a lane of its own (an M6 net into lane 4's edge on cluster route 6).
+# Its nets are treated as the first route's shorts and routed once more with the rest in place.
+set report [open $cluster/reports/eco_drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+if {$violations} {
+  global_route -start_incremental
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  set again [lane_shorts $cluster/reports/eco_drc.rpt]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict get $places [$inst getName]] eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } elseif {[dict get $places [$inst getName]] ne [$inst getLocation]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend again [[$iterm getNet] getName]
+        }
+      }
+    }
+  }
+  detailed_placement -max_displacement {100 50}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  foreach name [lsort -unique $again] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: $violations violations after routing, [llength [lsort -unique $again]] nets to route once more"
+  global_route -end_incremental
+  detailed_route -output_drc $cluster/reports/eco_repeat_drc.rpt -output_maze $cluster/route/eco_repeat_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed]} {
+    error "nets left unrouted"
+  }
+}
+foreach blockage [concat $blockages $short_blockages] {
   odb::dbObstruction_destroy $blockage
 }
 puts "eco: [dict size [crowded_nets [trunk_bands]]] nets too near the trunk after routing"

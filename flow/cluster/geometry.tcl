@@ -9,17 +9,7 @@ set memory_height [ord::dbu_to_microns [$memory_master getHeight]]
 
 # site and grid unit
 # The grid unit is the least common multiple of the site width and the track pitches of M1 to the top routing layer.
-set site ""
-foreach lib [$db getLibs] {
-  foreach candidate [$lib getSites] {
-    if {[$candidate getClass] eq "CORE"} {
-      set site $candidate
-    }
-  }
-}
-if {$site eq ""} {
-  error "no standard-cell site in the libraries"
-}
+set site [core_site]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set tech [ord::get_db_tech]

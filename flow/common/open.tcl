@@ -18,3 +18,19 @@ foreach {corner tag} {slow SS fast FF} {
     }
   }
 }
+
+# The standard-cell site of the kit's libraries, found by its class.
+proc core_site {} {
+  set site ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getSites] {
+      if {[$candidate getClass] eq "CORE"} {
+        set site $candidate
+      }
+    }
+  }
+  if {$site eq ""} {
+    error "no standard-cell site in the libraries"
+  }
+  return $site
+}

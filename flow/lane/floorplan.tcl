@@ -7,11 +7,13 @@ read_sdc constraints/func/rnm_lane.sdc
 # An even row count gives an exact 3:2 outline on the site grid and puts like rails at both core edges, so a mirrored
 # lane keeps its rails. 274 rows place the lane near 55 %, which leaves room for the tree and hold buffers under the
 # routed 58 %.
+set site [core_site]
+set row_height [ord::dbu_to_microns [$site getHeight]]
 set rows 274
-set height [expr {$rows * 0.270}]
+set height [expr {$rows * $row_height}]
 set width [expr {$height * 1.5}]
-set margin 1.08
-initialize_floorplan -site asap7sc7p5t \
+set margin [expr {4 * $row_height}]
+initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $platform/openRoad/make_tracks.tcl
@@ -57,6 +59,15 @@ if {[llength $order] != [llength $ports]} {
 
 # pins on the south edge
 # Neighbours alternate between M3 and M5, each snapped to its own track, so pins of one layer stand two slots apart.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+proc track {layer x} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  lassign [$grid getGridPatternX 0] origin count pitch
+  set origin [ord::dbu_to_microns $origin]
+  set pitch [ord::dbu_to_microns $pitch]
+  expr {$origin + $pitch * round(($x - $origin) / $pitch)}
+}
 set first 2.0
 set step [expr {($width - 2 * $first) / ([llength $order] - 1)}]
 set index 0
@@ -65,13 +76,9 @@ foreach name $order {
     error "no port $name"
   }
   set x [expr {$first + $index * $step}]
-  if {$name eq "clk" || $index % 2} {
-    set x [expr {0.012 + 0.048 * round(($x - 0.012) / 0.048)}]
-    place_pin -pin_name $name -layer M5 -location [list $x 0.05] -pin_size {0.024 0.1}
-  } else {
-    set x [expr {0.009 + 0.036 * round(($x - 0.009) / 0.036)}]
-    place_pin -pin_name $name -layer M3 -location [list $x 0.05] -pin_size {0.018 0.1}
-  }
+  set layer [expr {$name eq "clk" || $index % 2 ? "M5" : "M3"}]
+  set pin_width [ord::dbu_to_microns [[$tech findLayer $layer] getWidth]]
+  place_pin -pin_name $name -layer $layer -location [list [track $layer $x] 0.05] -pin_size [list $pin_width 0.1]
   incr index
 }
 

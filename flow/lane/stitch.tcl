@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 # chain order
 # Chains 0 to 7 take equal vertical stripes from west to east, like their ports. Each chain climbs the west half of
 # its stripe and comes back down the east half, row by row in a serpentine, so it begins and ends near the pin edge.
-set row_height [expr {round(0.270 * $um)}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 proc serpentine {flops rows_up row_height} {
   set keyed {}
   foreach flop $flops {

@@ -72,7 +72,7 @@ Each miss stands in `signoff/pending` with its figure and cause. Open items besi
 `make cluster-gds LANE_ABSTRACT_ODB=build/rnm_lane/final.odb LANE_ABSTRACT_SPEF=build/rnm_lane/views/rnm_lane_%.spef` writes the routed lane's views for the cluster and takes the cluster to `build/rnm_cluster/final/6_final.gds` (placement, clock tree, global and detailed routing, an ECO round of repair on the routed database, fill and stream).
 Each stage saves a database under `build/` and reruns only when the content of its inputs changes.
 `make views` writes the hand-off views of both levels into `build/views/rnm_lane` and `build/views/rnm_cluster` (GDS, LEF abstract, Liberty at SS, TT and FF timing both modes, netlist, SPEF per corner and SDC per mode, the Liberty and SDC without a driving cell on the clock ports), and `make views-check` reads each of them back with OpenROAD, OpenSTA and KLayout into `build/views/readback.log`; doc/integration.rst describes them.
-`make signoff` runs every level from its sources to GDS, then `signoff run` on each level, the project's own checks (`own-checks-physical`, `own-checks-sim`, `own-checks-ir`) and both view targets, and lists the exit status, start, end and sign-off verdict of each step in `build/signoff/steps.txt` (a sign-off step passes only on SIGNOFF PASS), with each step's log in `build/signoff/logs/`. Steps that don't depend on each other run side by side: the lane's sign-off (4 jobs) beside the cluster's flow, and the simulations beside the cluster's sign-off (8 jobs). The IR maps and the physical checks read both sign-off runs and follow them.
+`make signoff` runs every level from its sources to GDS, then `signoff run` on each level, the project's own checks (`own-checks-physical`, `own-checks-sim`, `own-checks-ir`) and both view targets, and lists the exit status, start, end and sign-off verdict of each step in `build/signoff/steps.txt` (a sign-off step passes only on SIGNOFF PASS), with each step's log in `build/signoff/logs/`. Steps that don't depend on each other run side by side: the lane's sign-off (4 jobs) beside the cluster's flow, and the simulations beside the cluster's sign-off (10 jobs). The IR maps and the physical checks read both sign-off runs and follow them.
 It ran once end to end from a clean checkout in about 4 hours 40 minutes (runs/make_signoff_1.rst), at a commit before the ECO stage; the ECO stage and the fixes that run called for have run step by step since, on the build folder of the project's own tree.
 
 `make ci` is the test command: it runs the reference model's unit checks, `signoff run --only lock,design,bench` at both levels with mutants and coverage at the cluster, the lane flow through placement and chain stitching with the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` at both levels (the cluster's on its synthesized netlist).
