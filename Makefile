@@ -13,8 +13,8 @@ export PROJECT_DIR := $(CURDIR)
 
 # Each stage keeps a signature of its inputs' content, rewritten only when that content changes, so a fresh checkout
 # with the same sources reruns nothing.
-signature = mkdir -p $(dir $1) && sha256sum $2 > $1.new && echo '$3' >> $1.new \
-  && if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; fi
+signature = mkdir -p $(dir $1) && sha256sum $2 > $1.new.$$$$ && echo '$3' >> $1.new.$$$$ \
+  && if cmp -s $1.new.$$$$ $1; then rm $1.new.$$$$; else mv $1.new.$$$$ $1; fi
 
 LANE        := build/rnm_lane
 LANE_RTL    ?= $(shell jq -r '.files[]' designs/rnm_lane.json)

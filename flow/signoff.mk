@@ -20,12 +20,15 @@ signoff-cluster: $(CLUSTER)/final/6_final.gds
 # The cluster takes the routed lane's views. Each step runs even when an earlier check fails, so one pass lists every
 # miss: a step writes its exit status to build/signoff/steps/STEP and always succeeds towards make, and the target
 # fails at the end if any step failed. A sign-off step fails on any verdict but SIGNOFF PASS, and its verdict
-# stands in the last column. Steps that don't depend on each other run side by side (the lane's sign-off
+# stands in the last column. A step after a failed build step (lane-route, lane-views, cluster-gds, views) or after
+# a step not run is not run itself, and stands with status 3 and those steps' names, since its own make would build
+# their targets again, side by side with the other steps' makes. Steps that don't depend on each other run side by side (the lane's sign-off
 # beside the cluster's flow, the simulations beside the cluster's sign-off); build/signoff/steps.txt lists
 # each step's exit status and its start and end times.
 ROUTED_LANE = LANE_ABSTRACT_ODB=$(LANE)/final.odb LANE_ABSTRACT_SPEF=$(LANE)/views/rnm_lane_%.spef
 SIGNOFF_STEPS := lane-route signoff-lane lane-views cluster-gds signoff-cluster \
   own-checks-physical own-checks-sim own-checks-ir views views-check
+BUILD_STEPS   := lane-route lane-views cluster-gds views
 STEP := $(SIGNOFF_OUT)/steps
 
 $(STEP)/signoff-lane $(STEP)/lane-views: $(STEP)/lane-route
@@ -38,6 +41,11 @@ $(STEP)/views-check: $(STEP)/views
 $(addprefix $(STEP)/,$(SIGNOFF_STEPS)):
 	mkdir -p $(STEP) $(SIGNOFF_OUT)/logs
 	start=$$(date -u +%FT%TZ); \
+	failed=$$(awk -v build=" $(BUILD_STEPS) " '$$2 == 3 || ($$2 != 0 && index(build, " " $$1 " ")) \
+	  { printf "%s%s", sep, $$1; sep = "," }' /dev/null $(filter $(STEP)/%,$^)); \
+	if [ -n "$$failed" ]; then \
+	  echo "$(notdir $@) 3 $$start $$start not_run_after:$$failed" > $@; exit 0; \
+	fi; \
 	$(MAKE) -j 1 --no-print-directory $(notdir $@) $(ROUTED_LANE) > $(SIGNOFF_OUT)/logs/$(notdir $@).log 2>&1; \
 	status=$$?; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(SIGNOFF_OUT)/logs/$(notdir $@).log | tail -1 | tr ' ' _); \
