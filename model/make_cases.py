@@ -806,7 +806,8 @@ def pwl_compare(script):
     if unchanged:
         raise CaseError(f"bool_out bits {unchanged:#x} never change")
 
-    # a lower threshold at the minimum never clears its comparator, one just above it does
+    # a lower threshold at the minimum never clears its comparator, one just above it does,
+    # and comparators 6 and 7 end cleared for the probe below
     script.bool_in(0, every_predicate & 0xFFFFFFFF)
     script.bool_in(1, every_predicate >> 32)
     for lane in range(LANES):
@@ -814,12 +815,27 @@ def pwl_compare(script):
         script.write(lane_address(lane, REGISTER_LOWER + 5), MIN24 + 1)
     for value in (MAX24, MIN24):
         for lane in range(LANES):
-            script.write_state(lane, 4, value)
-            script.write_state(lane, 5, value)
+            for entry in range(4, 8):
+                script.write_state(lane, entry, value)
         script.step()
         script.expect_bool_out()
     if any(((lane.outputs[4], lane.outputs[5]) != (1, 0)) for lane in script.model.lanes):
         raise CaseError("the minimum lower threshold probe leaves unexpected outputs")
+
+    # an upper threshold at the maximum is never passed, even by a result that saturates,
+    # one just below it is
+    # MIN16 times the MIN24 left in entry 4 is 2^38, so the result clamps to the maximum.
+    for lane in range(LANES):
+        script.write(lane_address(lane, REGISTER_UPPER + 6), MAX24)
+        script.write(lane_address(lane, REGISTER_UPPER + 7), MAX24 - 1)
+    saturated = [instruction([(MIN16, 4)], acc=0, init=1, cmp_en=1, cmp_idx=index)
+                 for index in (6, 7)]
+    script.load(48, {lane: copy.deepcopy(saturated) for lane in range(LANES)}, 2)
+    script.configure(48, 2)
+    script.step()
+    script.expect_bool_out()
+    if any(((lane.outputs[6], lane.outputs[7]) != (0, 1)) for lane in script.model.lanes):
+        raise CaseError("the maximum upper threshold probe leaves unexpected outputs")
 
     # last bit: lane 3 stops after five instructions, the lines behind hold old code
     last_start = 80
