@@ -1233,6 +1233,27 @@ module rnm_cluster_tb;
     return word;
   endfunction
 
+  // fmt 0 passes the entry through unchanged
+  function automatic logic [127:0] initialize_instruction();
+    logic [127:0] word = 128'd0;
+    word[15:0] = 16'd512;
+    word[20:16] = 5'd20;
+    word[21] = 1'b1;
+    word[91:88] = 4'd1;
+    word[92] = 1'b1;
+    word[117] = 1'b1;
+    return word;
+  endfunction
+
+  function automatic logic [127:0] writeback_instruction();
+    logic [127:0] word = 128'd0;
+    word[91:88] = 4'd1;
+    word[93] = 1'b1;
+    word[99:95] = 5'd21;
+    word[117] = 1'b1;
+    return word;
+  endfunction
+
   task automatic write_line(int lane, int line, logic [127:0] instruction);
     for (int word = 0; word < 4; word++)
       bus_write(pmem_address(lane, line, word), instruction[32 * word +: 32]);
@@ -1514,10 +1535,15 @@ module rnm_cluster_tb;
     logic [63:0] values = {$urandom, $urandom};
 
     // two lanes run the comparator programs, the others stop at once
+    // Line 24 of the others initializes accumulator 1 from a positive entry 20, and line 0, which
+    // runs first after rst_n, writes it back to entry 21, for the reset checks below.
     for (int lane = 0; lane < 8; lane++) begin
       if (!lanes[lane]) begin
-        for (int line = 8; line <= 24; line += 8)
-          write_line(lane, line, nop_instruction(1'b1));
+        write_line(lane, 8, nop_instruction(1'b1));
+        write_line(lane, 16, nop_instruction(1'b1));
+        write_line(lane, 24, initialize_instruction());
+        write_line(lane, 0, writeback_instruction());
+        bus_write(lane_address(lane, 20), $urandom_range(1, 32'h7F_FFFF));
         continue;
       end
       for (int segment = 0; segment < 9; segment++) begin
@@ -1544,15 +1570,31 @@ module rnm_cluster_tb;
     bus_read(lane_address(7, 32'h5A));
 
     // rst_n clears the comparators and accepts a step in its first cycle
+    // The accumulator that the last instruction before rst_n initialized keeps its value.
     clk_align();
     core_reset_at(clk_cycle + 2, 8, 1'b1);
     wait_all_done();
     repeat (12) hclk_next();
     bus_read(lane_address(2, 32'h5A));
     bus_read(lane_address(7, 32'h5A));
+    for (int lane = 0; lane < 8; lane++)
+      if (!lanes[lane]) begin
+        logic [31:0] value;
+        void'(board_lookup(lane_address(lane, 20), value));
+        board_store(lane_address(lane, 21), value);
+        bus_read(lane_address(lane, 21));
+      end
     bus_read(REG_STEPS);
     bus_read(REG_LENGTH);
     bus_read(REG_START);
+
+    // rst_n after the write-back of a positive accumulator leaves every comparator cleared
+    clk_align();
+    core_reset_at(clk_cycle + 2, 8, 1'b0);
+    repeat (12) hclk_next();
+    for (int lane = 0; lane < 8; lane++)
+      if (!lanes[lane])
+        bus_read(lane_address(lane, 32'h5A));
     bus_write(REG_START, 32'd0);
   endtask
 
