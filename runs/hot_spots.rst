@@ -4,7 +4,8 @@ Hot spots
 A hot spot is a place where the static drop under the power-virus workload comes near a level's share of the limit:
 0.4 % (2.52 mV) for the lane and 2.0 % (12.6 mV) for the cluster, at the unscaled power. The lane's figures below are
 the sign-off command's own (check ``ir``), within 3 um of each place, on the lane of route 3 (before) and route 4
-(after, runs/rnm_lane_route_4.rst), both fed at the cluster's M7 landing points.
+(after, runs/rnm_lane_route_4.rst), both fed at the cluster's M7 landing points. Lane route 4 is the released lane,
+and the release run read the same after figures (runs/release_1_0.rst).
 
 Lane
 ----
@@ -45,12 +46,30 @@ activity, lowered the worst drop by the same 40 % but takes M5 tracks over the s
 Cluster
 -------
 
-The cluster's worst power-virus points are the lanes' M7 landing points, not the spine: on cluster route 6 the
+The cluster's worst power-virus points are the lanes' M7 landing points, not the spine. In the release run the
 sign-off command reads 9.74 mV on VDD at ``u_lane_4`` (65.853, 42.39) um and 8.48 mV on VSS at ``u_lane_2``
-(293.949, 206.01) um, 1.55 % and 1.35 % against the cluster's 2 % share, the same figures as on routes 4 and 5b,
-since the lanes and memories draw 170 of the 183 mW and the grid did not change (runs/rnm_cluster_route_6.rst).
+(293.949, 206.01) um, 1.55 % and 1.35 % against the cluster's 2 % share, the same figures as on cluster routes 4 to 6,
+since the lanes and memories draw 170.3 of the 182.8 mW and the grid did not change (runs/release_1_0.rst).
 
-The spine's memory pin edge (5.95 mV VDD and 5.54 mV VSS under the sustained workload, runs/own_checks_ir.rst) has not
-been changed. Its grid is the project's own (M1 and M2 rails, M5 and M6 straps every 5.4 um, M7 over the lanes' strap
-points, M8 and M9 to the bumps), not the platform's, and the spot stands at about half the cluster's share of the
-drop, so no local strap was added. The sustained map has not been made again on routes 5 and 6.
+The spine's memory pin edge is the worst place of the sustained workload: 6.04 mV on VDD at ``u_pmem_4`` and
+5.62 mV on VSS at ``u_pmem_1`` in the release run (5.95 and 5.54 mV on the placed cluster of route 3). Its grid is
+the project's own (M1 and M2 rails, M5 and M6 straps every 5.4 um, M7 over the lanes' strap points, M8 and M9 to the
+bumps), not the platform's, and the spot stands at under half the cluster's share, so no local strap was added.
+
+Stacked drop
+------------
+
+Added at the lane's supply node and scaled to 1.25 times the workload's power, the two levels' worst drops of the
+release run reach:
+
+=========== ==== ===================================== ======
+workload    rail (lane + cluster) x 1.25                  limit
+=========== ==== ===================================== ======
+power virus VDD  (1.662 + 9.738) mV x 1.25 = 14.25 mV  19 mV
+power virus VSS  (1.799 + 8.479) mV x 1.25 = 12.85 mV  19 mV
+sustained   VDD  (1.395 + 6.043) mV x 1.25 = 9.30 mV   19 mV
+sustained   VSS  (1.496 + 5.619) mV x 1.25 = 8.89 mV   19 mV
+=========== ==== ===================================== ======
+
+The power-virus figures are the sign-off command's at both levels and the sustained ones the project's IR flow
+(runs/own_checks_ir.rst). The two worst points lie in different places, so the sum is an upper bound.

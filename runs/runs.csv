@@ -18,3 +18,5 @@ rnm_cluster_route_4,routed,0.0101,0.000,0.0050,0,1,3845,,31056
 rnm_lane_place_6,placed,0.0469,0.000,-0.0023,0,,4293,55,,
 rnm_cluster_route_5,routed,-0.0025,-0.0025,0.0080,0,1,3846,,
 rnm_cluster_route_6,routed,0.0119,0.000,0.0074,0,1,3868,,
+rnm_cluster_route_7,routed,0.0101,0.000,0.0078,0,1,,,
+rnm_cluster_route_8,routed,0.0101,0.000,0.0078,0,0,3869,,
