@@ -7,9 +7,8 @@ It is built in ASAP7 for ``clk`` at 943 ps and ``hclk`` at 2.0 ns, asynchronous 
 What is seen at the ports and registers is specified in Osakor-RNM interface, and the floorplan, clocking and power grid are derived in Osakor-RNM plan.
 
 Each figure below names the run that measured it.
-Cluster figures come from cluster route 4 (runs/rnm_cluster_route_4.rst and runs/rnm_cluster_signoff_4.rst), and are replaced by the record of each later cluster run.
-The lane is signed off (SIGNOFF PASS on lane route 4, runs/rnm_lane_route_4.rst).
-The cluster is not signed off. Its sign-off run on cluster route 4 failed three items, which stand in ``signoff/pending`` with the other open items listed at the end of this document.
+Unless a row says otherwise, figures come from release 1.0 (runs/release_1_0.rst), in which ``make signoff`` built both levels from an empty build folder and the sign-off command gave SIGNOFF PASS at both levels, in whole runs and with the release bars.
+The released lane is lane route 4 and the released cluster is cluster route 8 (runs/rnm_lane_route_4.rst, runs/rnm_cluster_route_7.rst).
 
 Outline and pins
 ----------------
@@ -19,8 +18,8 @@ Coordinates below count from its southwest corner with the cluster placed R0.
 The pins, the power grid and the drop analysis exist for R0 only.
 Signals use M1 to M7 inside the outline and M8 and M9 carry power alone over the whole of it, so chip signals are routed between clusters, not across them.
 
-All pins are 0.100 x 0.024 um on the track grid and touch the die edge.
-Positions are those of the routed layout of cluster route 4.
+All signal pins are 0.100 x 0.024 um on the track grid and touch the die edge.
+Positions are those of the released cluster's LEF abstract.
 
 ========== ====== ======================================================= ===== =====================================
 edge       layer  ports                                                   pins  position
@@ -31,7 +30,7 @@ west       M4     ``clk``                                                 1     
 north      M5     ``bool_in[63:0]``, ``bool_out[63:0]``                   128   x from 12.348 to 461.484 um
 south      M5     ``scan_en``, ``test_mode``, ``scan_in[8:0]``,           20    x from 14.364 to 233.580 um
                   ``scan_out[8:0]``
-over all   M9     ``VDD``, ``VSS``                                        46    straps, see Supply and bumps
+over all   M9     ``VDD``, ``VSS``                                        72    under the bumps, see Supply and bumps
 ========== ====== ======================================================= ===== =====================================
 
 On the west edge the ports run from north to south in this order: ``ahb_hsel``, ``ahb_hready``, ``ahb_hwrite``, ``ahb_htrans``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``, ``ahb_haddr``, ``ahb_hwdata``, ``hclk``, ``hresetn``, ``ahb_hrdata``, ``ahb_hreadyout``, ``ahb_hresp``, ``rst_n``, ``step_start`` and ``step_done``.
@@ -79,41 +78,37 @@ Clock
 The trunk's first buffer stands beside the pin, and the trunk runs up the west channel and along the spine to four taps, each of which drives the clock pins of one column's two lanes.
 ``hclk`` enters on the west edge and clocks only the AHB-Lite slave and its side of the crossing.
 
-At the chip level the ``clk`` pin is balanced as a sink with an insertion of 486.9 ps at SS, the mean arrival at the cluster's own registers from which the port budgets count (sign-off, cluster route 4).
-The lanes' registers are clocked later, up to 560.5 ps, but no port path reaches them.
+At the chip level the ``clk`` pin is balanced as a sink with an insertion of 448.3 ps at SS, the mean arrival at the cluster's own port registers from which the port budgets count (the sign-off command's ``clock_latency``).
+The lanes' registers are clocked later, up to 518.4 ps at SS without derates, but no port path reaches them.
 The Liberty views time each corner from the ``clk`` pin itself, with the cluster's tree inside their arcs.
 
-================================================== ============ ============ ======== =====================
-figure                                             SS           FF           limit    run
-================================================== ============ ============ ======== =====================
-mean arrival at the cluster's own registers        486.9 ps                           cluster route 4,
-                                                                                      sign-off
-latest arrival at any register, lanes included     560.5 ps     378.0 ps     595 ps   cluster route 4,
-                                                                                      flat
-earliest arrival at any register                   460.5 ps     316.3 ps              cluster route 4,
-                                                                                      flat
-skew over every register, lanes included           100.0 ps     61.7 ps      100 ps   cluster route 4,
-                                                                                      flat
-skew inside each lane                              40.2 ps      28.9 ps      80 ps    cluster route 4,
-                                                                                      flat
-================================================== ============ ============ ======== =====================
+=================================================== ============ ============ ======== ======================
+figure                                              SS           FF           limit    source
+=================================================== ============ ============ ======== ======================
+mean arrival at the port registers of ``clk``       448.3 ps     291.3 ps              sign-off
+mean arrival at the port registers of ``hclk``      167.6 ps     98.6 ps               sign-off
+latest arrival at any register, lanes included      518.4 ps     348.1 ps     595 ps   flat
+earliest arrival at any register                    434.9 ps     280.5 ps              flat
+skew over every register, lanes included            83.6 ps      67.7 ps      100 ps   flat
+skew inside each lane                               40.2 ps      29.0 ps      80 ps    flat
+lane clock pins reached                             286.8 to                           flow, final stage
+                                                    293.0 ps
+=================================================== ============ ============ ======== ======================
 
 The flat figures time the cluster with every lane's netlist and parasitics under its instance (scripts/check_clock_tree.tcl).
-The registers on port paths lie within 18.7 ps of the mean (port skew, sign-off, cluster route 4).
-Insertion and skew at TT, and the mean arrival at FF, are not recorded.
-The clock pin slew at TT (69.9 ps against 60 ps) is an open item.
+The registers on port paths of ``clk`` lie within 13.7 ps of the mean at SS and 25.9 ps at FF, against 47.2 ps, and the worst clock pin slew at TT is 56.1 ps against 60 ps (sign-off).
+At TT the sign-off command reads a mean port-register arrival of 347.6 ps; flat insertion and skew at TT are not recorded.
 
-The table gives the timing of cluster route 4.
-
-====================================== ==================== ===================================
-check                                  slack                run
-====================================== ==================== ===================================
-setup at SS, both modes                +10.1 ps             cluster route 4, sign-off
-hold at FF, both modes                 +5.0 ps              cluster route 4, sign-off
-flat setup at SS, ``func``             -0.8 ps, 1 endpoint  cluster route 4, flat (open item)
-flat hold at FF, ``func``              +5.0 ps              cluster route 4, flat
-flat setup and hold, ``scan_shift``    +329.6 ps, +5.0 ps   cluster route 4, flat
-====================================== ==================== ===================================
+======================================= ======================= ==============
+check                                   slack                   source
+======================================= ======================= ==============
+setup at SS, ``func``                   +10.1 ps                sign-off
+setup at SS, ``scan_shift``             +315.9 ps               sign-off
+hold at FF, SS and TT, both modes       +7.8, +20.6, +14.5 ps   sign-off
+flat setup at SS, ``func``              +2.3 ps                 flat
+flat hold at FF, ``func``               +7.8 ps                 flat
+flat setup and hold, ``scan_shift``     +315.9 ps, +7.8 ps      flat
+======================================= ======================= ==============
 
 The sign-off run times the cluster with the lane's Liberty views, and the flat session times it with the lanes' netlists and parasitics.
 
@@ -121,8 +116,8 @@ Supply and bumps
 ----------------
 
 The cluster takes one supply, ``VDD`` and ``VSS``, with sign-off at 0.63 V.
-Its supply pins are the M9 straps, 4 um wide and running the full height of the outline.
-They stand in pairs 8 um apart, ``VDD`` at x = 16 + 20\ *k* um and ``VSS`` at x = 24 + 20\ *k* um (*k* = 0 to 22), so every 16 um bump pad covers one strap of each net.
+The M9 straps are 4 um wide and run the full height of the outline, in pairs 8 um apart, ``VDD`` at x = 16 + 20\ *k* um and ``VSS`` at x = 24 + 20\ *k* um (*k* = 0 to 22), so every 16 um bump pad covers one strap of each net.
+The abstract's supply pins are the 4 x 16 um pieces of those straps under the bumps, 36 of each net, where the chip's bumps must land.
 Below them, M8 straps run east to west every 10 um, and M7 straps run north to south across the lanes.
 
 The cluster expects bumps on a 40 um grid over its whole outline, bump (*i*, *j*) at (20 + 40\ *i*, 20 + 40\ *j*) um, ``VDD`` where *i* + *j* is even and ``VSS`` where it is odd.
@@ -147,15 +142,16 @@ The power-virus window covers the issue cycles of one 256-instruction step, in w
 The sustained workload runs the 16-state, 4-input model step after step (``+test=sustained``).
 
 =========== ======== ================= ================= ===========================================
-workload    power    VDD drop          VSS drop          run
+workload    power    VDD drop          VSS drop          source
 =========== ======== ================= ================= ===========================================
-power virus 182.8 mW 9.74 mV (1.55%)   8.48 mV (1.35%)   cluster route 4, sign-off
-sustained   117.8 mW 6.04 mV           5.62 mV           cluster route 4, the project's IR flow
+power virus 182.8 mW 9.74 mV (1.55%)   8.48 mV (1.35%)   sign-off
+sustained   117.9 mW 6.04 mV (0.96%)   5.62 mV (0.89%)   the project's IR flow
 =========== ======== ================= ================= ===========================================
 
-One lane takes 13.2 mW under the power virus (lane route 4, sign-off) and 5.90 mW under the sustained workload (lane route 4, the project's IR flow), and both cluster figures include eight lanes.
+One lane takes 13.2 mW under the power virus (sign-off) and 5.90 mW under the sustained workload (the project's IR flow), and both cluster figures include eight lanes.
+The lane's own drop is 1.66 mV on ``VDD`` and 1.80 mV on ``VSS`` under the power virus, and 1.40 mV and 1.50 mV sustained.
 The cluster's share of the drop is 2.0% (12.6 mV), and the lane's 0.4%.
-Added at the lane's supply node and scaled to 1.25 times the power-virus power, the two levels reach 14.25 mV on ``VDD`` and 12.85 mV on ``VSS`` against 19 mV (cluster route 4).
+Added at the lane's supply node and scaled to 1.25 times the power, the two levels reach 14.25 mV on ``VDD`` and 12.85 mV on ``VSS`` under the power virus, and 9.30 mV and 8.89 mV sustained, against 19 mV.
 The IR maps of both workloads are in ``runs/``, and runs/hot_spots.rst records the hot spots and what cleared them.
 
 Resets
@@ -184,7 +180,7 @@ The host brings a cluster up in this order:
 4. Write each lane's PWL, comparator and import registers, the crossbar selects ``XBAR0`` to ``XBAR7``, and ``START`` and ``LENGTH``.
 5. Drive ``step_start`` high for one ``clk`` cycle for each step. ``step_done`` pulses once for each step that completes.
 
-The four-state reset check passed in four reset orders at the minimum lengths (cluster route 4). It runs on the RTL, not on the netlists.
+The four-state reset check passed in four reset orders at the minimum lengths. It runs on the RTL, not on the netlists.
 
 Scan
 ----
@@ -210,11 +206,26 @@ chain        clock    ports                             contents, from ``scan_in
 8            ``hclk`` ``scan_in[8]``, ``scan_out[8]``   the ``hclk`` registers
 ============ ======== ================================= =========================================================
 
-Each lane chain holds 494 or 495 flops (lane route 4).
+Each lane chain holds 494 or 495 flops.
 The lockup latches are open while ``clk`` is low and hold each chain's bit for half a cycle ahead of the lane's own tree.
 The kit's scan flop has only an inverting output, so a chain can invert its data, and the polarity of each chain is that of the netlist as stitched.
-``scripts/scan_shift.py`` traces every chain's length and polarity from a netlist, and the shift of all nine chains passed on the routed cluster of cluster route 4.
-The lengths and polarities of that database are not recorded.
+``scripts/scan_shift.py`` traces every chain's length and polarity from a netlist, and the shift of all nine chains passed on the released cluster.
+
+===== ====== ======= =========
+chain flops  lockups inverting
+===== ====== ======= =========
+0     4,325  8       yes
+1     4,334  8       no
+2     4,325  8       yes
+3     4,334  8       no
+4     4,334  8       no
+5     4,325  8       yes
+6     4,334  8       no
+7     4,334  8       no
+8     95     0       yes
+===== ====== ======= =========
+
+A shift takes the longest chain's 4,334 cycles, and the cluster holds 34,740 scan flops and 64 lockup latches.
 
 Views
 -----
@@ -242,30 +253,18 @@ constraints      ``LEVEL_func.sdc``,                 the level's SDC of each mod
                  ``LEVEL_scan_shift.sdc``
 ================ =================================== ============================================================
 
-The cluster's views are made with the lane's views of lane route 4.
+The cluster's views are made with the released lane's views.
+``make views-check`` read all 17 views back without an error in the release run.
+In the SS view the ``clk`` pin's ``min_clock_tree_path`` (389.2 and 413.3 ps, rise and fall) is larger than its ``max_clock_tree_path`` (267.6 and 285.1 ps), as OpenROAD's model writer gave them, while the FF view's pair is in order (263.1 and 277.0 ps against 342.9 and 369.8 ps).
+The chip should balance the ``clk`` pin with the latency given under Clock, not with these arcs.
 The lane's LEF holds its pins on the spine edge on M3 and M5 and its obstructions on M1 to M6.
 
 Open items
 ----------
 
-These stand in ``signoff/pending`` with their figures and causes.
+``signoff/pending`` is empty, and both levels pass the sign-off command with its release bars.
+What remains for the chip is listed here.
 
-=================================== =================================================== ============================
-item                                figure                                              run
-=================================== =================================================== ============================
-router spacing                      1 M6 spacing violation between a signal net and     cluster route 4, sign-off
-                                    the trunk at (145.044, 122.040) um
-clock pin slew at TT                69.9 ps against 60 ps on 63 of 3,148 clock pins,    cluster route 4, sign-off
-                                    both modes
-slew on a tie net                   4 lane pins over 250 ps, worst 735 ps at            cluster route 4, sign-off
-                                    ``u_lane_0/cfg_addr[7]``
-flat timing                         ``func`` setup at SS -0.8 ps on one lane export     cluster route 4, flat
-                                    into the crossbar
-hold margin                         hold at FF +4.95 ps against the +5 ps asked of      cluster route 4, sign-off
-                                    every corner
-clock trunk                         lane clock pins reached at about 332 ps against     cluster route 4
-                                    240 ps planned, flat skew at SS 100.0 ps against
-                                    the 90 ps aimed at
-=================================== =================================================== ============================
-
-The views of a cluster that is not signed off carry these misses with them.
+- The worst data slew at SS reads 0.25 ns on one pin of the cluster (``_36900_/A``), at the SDC's 250 ps limit to the command's rounding, so that pin has no margin.
+- The lane's abstract leaves its 1.08 um core margin open on every layer. A router that drops into a lane's margin can short against the lane's obstruction, which the cluster's ECO blocks where it finds one (runs/rnm_cluster_route_7.rst).
+- The program memories' timing and power are the views' own estimates, with 5 mW added to each memory.

@@ -17,54 +17,58 @@ The specification is in `doc/interface.rst` (ports, registers, timing and behavi
 
 ## Status
 
-The lane is signed off at its own level: the whole sign-off run on lane route 4 gave SIGNOFF PASS (runs/rnm_lane_route_4.rst).
-The cluster is routed to GDS on that lane's views, with its clock trunk on M6 and M7, and repaired by its ECO stage (runs/rnm_cluster_route_6.rst). Its whole sign-off run passes timing, DRC, LVS and IR drop, and fails on one short that the ECO's routing left against a lane and on clock slew at TT on 22 pins, both in `signoff/pending` with their causes. The cluster and the design are not signed off.
-RTL is frozen (runs/rtl_freeze.rst) with the lane at 110.970 x 73.980 um and the cluster at 475.200 x 248.400 um, the outlines that the limits now hold.
-`make signoff` has run once end to end from a clean checkout, before the ECO stage existed (runs/make_signoff_1.rst); the figures below come from the project's own build folder and the records named in each row.
-Figures marked sign-off come from the command's whole run; those from the flow's own timing use estimated or single-corner extracted parasitics and are estimates. The cluster's sign-off timing uses the lane's Liberty views, and the project's flat timing checks it with the lanes' netlists and parasitics.
+Release 1.0 is signed off at both levels. `make signoff` rebuilt the lane and the cluster from their sources in an empty build folder at commit 280eccd, and the sign-off command gave SIGNOFF PASS on each level in its whole run and again with the release bars (`signoff run signoff/NAME.toml --release`); the project's own checks and both view targets passed in the same run (runs/release_1_0.rst).
+RTL is frozen (runs/rtl_freeze.rst) with the lane at 110.970 x 73.980 um and the cluster at 475.200 x 248.400 um, the outlines that the limits hold.
+The released lane is lane route 4 and the released cluster is cluster route 8 (runs/rnm_lane_route_4.rst, runs/rnm_cluster_route_7.rst), and `signoff/pending` is empty.
+Every figure below comes from the release run. Sign-off figures are the command's own; the own checks are the project's scripts (flat timing and the flat clock tree time the cluster with each lane's netlist and parasitics, while the cluster's sign-off uses the lane's Liberty views).
 
-| target (specification) | limit | measured | run |
+| target (specification) | limit | measured | source |
 |---|---|---|---|
-| lane setup slack at SS, both modes, routed, 5% OCV | ≥ 0 | +15.7 ps | runs/rnm_lane_route_4.rst (sign-off) |
-| lane hold slack at FF (TT, SS) | ≥ 0 | +10.6 ps (+18.6, +29.2) | runs/rnm_lane_route_4.rst (sign-off) |
-| lane clock insertion and skew at SS | ≤ 350 ps, ≤ 80 ps | 254.5 ps, 40.2 ps | runs/own_checks_physical.rst (own check, lane route 4) |
-| lane clock insertion and skew at FF | ≤ 350 ps, ≤ 80 ps | 150.7 ps, 28.8 ps | runs/own_checks_physical.rst (own check, lane route 4) |
-| lane utilization, routed | 58% within 2 points | 57.44% | runs/rnm_lane_route_4.rst |
-| lane outline | 3:2 | 110.97 x 73.98 um | runs/rnm_lane_route_4.rst |
-| lane static IR drop, power virus, at the cluster's M7 landing points | ≤ 0.4% | 0.286% (VSS 1.80 mV, VDD 1.66 mV), 13.2 mW | runs/rnm_lane_route_4.rst (sign-off) |
-| lane router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | runs/rnm_lane_route_4.rst (sign-off) |
-| lane slew | SDC 250 ps and Liberty | met | runs/rnm_lane_route_4.rst (sign-off) |
-| lane sign-off, whole run | SIGNOFF PASS | SIGNOFF PASS (27 checks) | runs/rnm_lane_route_4.rst |
-| SLVT share, lane and cluster | ≤ 25% | 0.17%, 1.90% | runs/rnm_cluster_signoff_4.rst |
-| channels between lanes and along the edges | ≤ 12 um | pass | runs/rnm_cluster_signoff_4.rst |
-| cluster global route | no overflow | 0 | runs/rnm_cluster_route_6.rst |
-| cluster setup at SS and hold at FF, both modes | ≥ 0 | +11.9 ps, +7.4 ps | runs/rnm_cluster_route_6.rst (sign-off) |
-| cluster router violations | 0 | 1 (M6 short against u_lane_4 left by the ECO, pending) | runs/rnm_cluster_route_6.rst (sign-off) |
-| cluster slew | SDC 250 ps; 60 ps on clock pins | data met; 22 clock pins at up to 67.4 ps at TT (pending) | runs/rnm_cluster_route_6.rst (sign-off) |
-| cluster sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; routing and electrical failed, clocks open (the electrical item failed only on a pending row that no longer matched, since removed) | runs/rnm_cluster_route_6.rst |
-| cluster static IR drop, power virus, bumps on the 40 um grid | ≤ 2% (the cluster's share) | VDD 1.55% (9.74 mV), 182.8 mW | runs/rnm_cluster_route_6.rst (sign-off) |
-| stacked drop, lane plus cluster, at 1.25 times the power-virus power | ≤ 19 mV a rail | VDD 14.25 mV, VSS 12.85 mV | runs/rnm_cluster_signoff_4.rst (cluster route 6 reads the same 9.74 mV and 8.48 mV) |
-| cluster DRC, LVS | pass, pass | pass, pass (wells included) | runs/rnm_cluster_route_6.rst (sign-off) |
-| cluster clock insertion and skew, flat with the lanes, SS and FF | ≤ 595 ps, ≤ 100 ps (aim 560 ps, 90 ps) | SS 528.8 ps, 93.9 ps (skew over the aim, pending); FF 355.9 ps, 75.5 ps | runs/rnm_cluster_route_6.rst (own check) |
-| cluster flat timing across the hierarchy | ≥ 0 | func setup at SS +2.2 ps, hold at FF +7.4 ps; scan_shift setup +315.9 ps, hold +7.4 ps | runs/rnm_cluster_route_6.rst (own check) |
-| IR drop, sustained workload | | lane 1.50 mV (5.9 mW), cluster 6.04 mV (117.8 mW) | runs/own_checks_ir.rst, runs/rnm_cluster_signoff_4.rst |
-| scan shift through every chain | all chains | lane 8 of 8, cluster 9 of 9, both routed | runs/rnm_cluster_signoff_4.rst |
-| no control output unknown after reset (four-state) | none | none, in four reset orders | runs/rnm_cluster_signoff_4.rst |
-| coverage, lines and branches | ≥ 90% | 100%, 99.5% | runs/own_checks_sim.rst |
-| step cycles of the 16-state, 4-input model | ≤ 88 (12.0 steps/us) | 86 (12.3 steps/us) | bench run test=sustained |
-| mutants, all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | runs/rnm_cluster_mutants_1.rst |
+| lane setup slack at SS, both modes, routed, 5% OCV | ≥ 0 | +15.7 ps | sign-off |
+| lane hold slack at FF (TT, SS) | ≥ 0 | +10.6 ps (+18.6, +29.2) | sign-off |
+| lane clock insertion and skew at SS | ≤ 350 ps, ≤ 80 ps | 254.5 ps, 40.2 ps | own check |
+| lane clock insertion and skew at FF | ≤ 350 ps, ≤ 80 ps | 150.7 ps, 28.8 ps | own check |
+| lane utilization, routed | 58% within 2 points | 57.44% | own check |
+| lane outline | 3:2 | 110.97 x 73.98 um | sign-off (die area 8,209.6 um²) |
+| lane static IR drop, power virus, at the cluster's M7 landing points | ≤ 0.4% | VSS 0.286% (1.80 mV), VDD 0.264% (1.66 mV), 13.2 mW | sign-off |
+| lane router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | sign-off |
+| lane slew | SDC 250 ps and Liberty; 60 ps on clock pins at TT | 196.9 ps at SS; 29.5 ps | sign-off |
+| lane sign-off, whole run and release bars | SIGNOFF PASS | SIGNOFF PASS (28 passed), both runs | sign-off |
+| SLVT share, lane and cluster | ≤ 25% | 0.17%, 1.90% (0.37% flat with the lanes) | own check |
+| channels between lanes and along the edges | ≤ 12 um | 11.718 um widest of 26 | own check |
+| cluster setup at SS, both modes | ≥ 0 | func +10.1 ps, scan_shift +315.9 ps | sign-off |
+| cluster hold at FF (TT, SS), both modes | ≥ 0 | +7.8 ps (+14.5, +20.6) | sign-off |
+| cluster router violations, DRC, LVS | 0, pass, pass | 0, pass, pass (wells included) | sign-off |
+| cluster slew | SDC 250 ps; 60 ps on clock pins at TT | 250 ps at SS on one pin, at the limit to the command's rounding; 56.1 ps | sign-off |
+| cluster port skew of `clk` | ≤ 47.2 ps | 25.9 ps (FF) | sign-off |
+| cluster sign-off, whole run and release bars | SIGNOFF PASS | SIGNOFF PASS (30 passed), both runs | sign-off |
+| cluster static IR drop, power virus, bumps on the 40 um grid | ≤ 2% (the cluster's share) | VDD 1.55% (9.74 mV), VSS 1.35% (8.48 mV), 182.8 mW | sign-off |
+| stacked drop, lane plus cluster, at 1.25 times the power-virus power | ≤ 19 mV a rail | VDD 14.25 mV, VSS 12.85 mV | sign-off figures of both levels, added |
+| stacked drop, sustained workload, at 1.25 times its power | ≤ 19 mV a rail | VDD 9.30 mV, VSS 8.89 mV | own IR flow, both levels |
+| cluster clock insertion and skew, flat with the lanes, SS | ≤ 595 ps, ≤ 100 ps (aim 560 ps, 90 ps) | 518.4 ps, 83.6 ps | own check |
+| cluster clock insertion and skew, flat with the lanes, FF | ≤ 595 ps, ≤ 100 ps | 348.1 ps, 67.7 ps | own check |
+| cluster flat timing across the hierarchy | ≥ 0 | func setup at SS +2.3 ps, hold at FF +7.8 ps; scan_shift setup +315.9 ps, hold +7.8 ps | own check |
+| IR drop, sustained workload | level's share | lane 1.50 mV (5.90 mW), cluster 6.04 mV (117.9 mW) | own IR flow |
+| scan shift through every chain | all chains | lane 8 of 8, cluster 9 of 9, routed netlists | own check |
+| no control output unknown after reset (four-state) | none | none, in four reset orders | own check |
+| hand-off views read back | all | 17 of 17 | `make views-check` |
+| coverage, lines and branches | ≥ 90% | 100%, 99.5% | sign-off |
+| step cycles of the 16-state, 4-input model | ≤ 88 (12.0 steps/us) | 86 (12.3 steps/us) | sign-off (bench) |
+| mutants at the cluster, all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off |
+| mutants at the lane, all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 15 of 20 at release; 30 of 30 / 19 of 20 with the later tests | sign-off; runs/rnm_lane_mutants_1.rst |
 
-The hot spots of the power-virus maps, what drew the current and what cleared each, are in runs/hot_spots.rst.
+The hot spots of the power-virus maps, what drew the current and what cleared each, are in runs/hot_spots.rst, and the IR maps of both workloads at both levels in `runs/ir_*.png` (runs/own_checks_ir.rst).
 
-Each miss stands in `signoff/pending` with its figure and cause. Open items besides those:
+Open items and known weaknesses:
 
-- The cluster's trunk reaches the lane pins at 287 to 293 ps on M6 and M7, against the 240 ps planned; the clock stage's 283 balance buffers are sized before the trunk is routed, and the flat skew at SS is 93.9 ps against the 90 ps aimed at.
-- The sustained IR map, SLVT share, channels, scan shift and four-state reset checks were last run on cluster route 4; `make views` has not been run on cluster route 6.
+- The cluster's trunk reaches the lane clock pins at 286.8 to 293.0 ps on M6 and M7 (flow, final stage), against the 240 ps planned; flat insertion and skew still meet the aims of 560 ps and 90 ps.
+- One cluster pin reads 0.25 ns of data slew at SS, at the SDC's limit, and flat setup at SS is +2.3 ps against the cluster run's +10.1 ps, because the flat session times the lanes with their own parasitics.
+- The lane's abstract leaves its 1.08 um core margin open on every layer; the cluster's ECO blocks a strip where its router shorts against a lane (runs/rnm_cluster_route_7.rst).
+- Two mutants survive with no test that can reach them: at the cluster, an inverted accumulator bank index that program rule 3 hides (runs/rnm_cluster_mutants_1.rst), and at the lane, a missing reset of `access_valid` that changes only a read cut by `rst_n` (runs/rnm_lane_mutants_1.rst).
+- The tests added for the lane's mutants came after the release commit; the bench, coverage and mutant figures of that later commit are in runs/release_1_0.rst.
 - Laying the cluster's chains by clock leaf did not lower its hold buffers (4,492 against 4,069), unlike the lane's (567 against 2,575); where the cluster's hold buffers go has not been broken down.
-- The state file and the comparators beside it carry the lane's worst drop (1.80 mV) and have no added straps; the cluster spine's grid is unchanged.
 - Placement guided by the plan's data flow was run at the lane and not taken (runs/rnm_lane_place_6.rst).
-- The bench's runs take 46 to 58 s together, over the 40 s aimed at, because the power-virus workload alone loads 8,192 program words over AHB-Lite at about 19 clock cycles each.
-- The lane is 31,399 cells at synthesis against an estimate near 27,000, and the top 22,258 against 16,000; three slots would come nearer the lane estimate but miss the throughput goal (runs/rnm_lane_slots.rst).
+- The lane is 31,399 cells at synthesis against an estimate near 27,000, and the top 22,242 against 16,000; three slots would come nearer the lane estimate but miss the throughput goal (runs/rnm_lane_slots.rst).
 
 ## Building
 
@@ -73,10 +77,10 @@ Each miss stands in `signoff/pending` with its figure and cause. Open items besi
 Each stage saves a database under `build/` and reruns only when the content of its inputs changes.
 `make views` writes the hand-off views of both levels into `build/views/rnm_lane` and `build/views/rnm_cluster` (GDS, LEF abstract, Liberty at SS, TT and FF timing both modes, netlist, SPEF per corner and SDC per mode, the Liberty and SDC without a driving cell on the clock ports), and `make views-check` reads each of them back with OpenROAD, OpenSTA and KLayout into `build/views/readback.log`; doc/integration.rst describes them.
 `make signoff` runs every level from its sources to GDS, then `signoff run` on each level, the project's own checks (`own-checks-physical`, `own-checks-sim`, `own-checks-ir`) and both view targets, and lists the exit status, start, end and sign-off verdict of each step in `build/signoff/steps.txt` (a sign-off step passes only on SIGNOFF PASS), with each step's log in `build/signoff/logs/`. Steps that don't depend on each other run side by side: the lane's sign-off (4 jobs) beside the cluster's flow, and the simulations beside the cluster's sign-off (10 jobs). The IR maps and the physical checks read both sign-off runs and follow them.
-It ran once end to end from a clean checkout in about 4 hours 40 minutes (runs/make_signoff_1.rst), at a commit before the ECO stage; the ECO stage and the fixes that run called for have run step by step since, on the build folder of the project's own tree.
+For release 1.0 it ran from a clean checkout in 2 hours 52 minutes of steps (runs/release_1_0.rst).
 
 `make ci` is the test command: it runs the reference model's unit checks, `signoff run --only lock,design,bench` at both levels with mutants and coverage at the cluster, the lane flow through placement and chain stitching with the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` at both levels (the cluster's on its synthesized netlist).
-From a clean checkout it took 32 minutes on a loaded 15-core machine, most of it in the lane flow and the mutants.
+From a clean checkout with an empty HOME it took 15 minutes at commit 2d1e406, beside a layout run, most of it in the lane flow and the mutants.
 
 The project needs the tools installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `/opt/orfs/flow` with its ASAP7 platform, OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and `jq`.
 
