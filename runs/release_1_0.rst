@@ -125,4 +125,5 @@ Not done
 --------
 
 The lane's placement and routing were not rebuilt by the release commit itself, as explained above; their inputs
-are the same in content. The CI rehearsal ran on commit 2d1e406, not on the release commit.
+are the same in content. The CI rehearsal (``.ci/run`` on a fresh clone with an empty HOME) passed on commit 2d1e406 in
+15 minutes and on commit 8c59e41, after the later tests, in 14 minutes; it was not run on the release commit itself.

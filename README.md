@@ -51,7 +51,7 @@ Every figure below comes from the release run. Sign-off figures are the command'
 | IR drop, sustained workload | level's share | lane 1.50 mV (5.90 mW), cluster 6.04 mV (117.9 mW) | own IR flow |
 | scan shift through every chain | all chains | lane 8 of 8, cluster 9 of 9, routed netlists | own check |
 | no control output unknown after reset (four-state) | none | none, in four reset orders | own check |
-| hand-off views read back | all | 17 of 17 | `make views-check` |
+| hand-off views read back | all | 17 of 17 | `make views-check` (runs/views_1_0.rst) |
 | coverage, lines and branches | ≥ 90% | 100%, 99.5% | sign-off |
 | step cycles of the 16-state, 4-input model | ≤ 88 (12.0 steps/us) | 86 (12.3 steps/us) | sign-off (bench) |
 | mutants at the cluster, all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off |
@@ -80,7 +80,7 @@ Each stage saves a database under `build/` and reruns only when the content of i
 For release 1.0 it ran from a clean checkout in 2 hours 52 minutes of steps (runs/release_1_0.rst).
 
 `make ci` is the test command: it runs the reference model's unit checks, `signoff run --only lock,design,bench` at both levels with mutants and coverage at the cluster, the lane flow through placement and chain stitching with the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` at both levels (the cluster's on its synthesized netlist).
-From a clean checkout with an empty HOME it took 15 minutes at commit 2d1e406, beside a layout run, most of it in the lane flow and the mutants.
+From a clean checkout with an empty HOME it took 14 minutes at commit 8c59e41, most of it in the lane flow and the mutants.
 
 The project needs the tools installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `/opt/orfs/flow` with its ASAP7 platform, OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and `jq`.
 
