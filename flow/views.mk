@@ -51,7 +51,7 @@ $(VIEWS_CLUSTER)/rnm_cluster.gds: $(VIEWS_CLUSTER_GDS)
 # The platform has one extraction rule set, so the SPEF files of the three corners hold the same parasitics, at both
 # levels.
 $(VIEWS_CLUSTER)/rnm_cluster.lef $(VIEWS_CLUSTER)/rnm_cluster.v $(VIEWS_CLUSTER)/rnm_cluster_slow.spef &: \
-  $(VIEWS_CLUSTER_DB) flow/views/cluster.tcl flow/cluster/config.mk
+  $(VIEWS_CLUSTER_DB) flow/views/cluster.tcl flow/views/port_wires.tcl flow/cluster/config.mk
 	$(call views_stage,flow/views/cluster.tcl,rnm_cluster_views,VIEW_DB=$(VIEWS_CLUSTER_DB) VIEW_DIR=$(@D) \
 	  $(foreach name,BUMP_PITCH BUMP_ORIGIN BUMP_PAD,$(name)=$(call views_setting,$(name))))
 
@@ -76,4 +76,5 @@ $(VIEWS_CLUSTER)/rnm_cluster_%.sdc: $(VIEWS_CLUSTER_DB) $(VIEWS_CLUSTER)/rnm_clu
 # Every view is read as it stands, so a missing one fails here rather than being rebuilt.
 views-check:
 	python3 flow/views/readback.py --views $(VIEWS_DIR) --lane-def $(VIEWS_LANE_DEF) --cluster-def $(VIEWS_CLUSTER_DEF) \
-	  --cluster-lane $(VIEWS_CLUSTER_LANE) --jobs $(VIEWS_THREADS)
+	  --cluster-lane $(VIEWS_CLUSTER_LANE) --klayout-tech $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --jobs $(VIEWS_THREADS)

@@ -1,7 +1,11 @@
 source flow/common/open.tcl
-read_db build/rnm_lane/final.odb
+read_db $::env(VIEW_DB)
 set corner $::env(VIEW_CORNER)
-set out build/rnm_lane/views
+set out $::env(VIEW_DIR)
+
+# ports without a wire
+source flow/views/port_wires.tcl
+wire_bare_ports
 
 # parasitics
 define_process_corner -ext_model_index 0 X

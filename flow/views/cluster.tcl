@@ -69,6 +69,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical $out/rnm_cluster.v
 
+# ports without a wire
+source flow/views/port_wires.tcl
+wire_bare_ports
+
 # parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

@@ -19,6 +19,7 @@ LEVELS = {
 
 # Lines that a tool repeats for every net or cell are shown twice and then counted.
 REPEATS_SHOWN = 2
+STEP_LIMIT = 1200
 WARNING = re.compile(r"^(?:\[WARNING (\S+)\]|Warning:? (\d+))")
 ERROR = re.compile(r"^(?:\[ERROR|Error|ERROR|FAIL\b)")
 
@@ -63,8 +64,14 @@ def check_files(views, cluster_lane):
 
 def run(command, environment):
     start = time.time()
-    result = subprocess.run(command, env={**os.environ, **environment}, stdout=subprocess.PIPE,
-                            stderr=subprocess.STDOUT, text=True, errors="replace")
+    try:
+        result = subprocess.run(command, env={**os.environ, **environment}, stdout=subprocess.PIPE,
+                                stderr=subprocess.STDOUT, text=True, errors="replace", timeout=STEP_LIMIT)
+    except subprocess.TimeoutExpired as expired:
+        output = expired.stdout or ""
+        if isinstance(output, bytes):
+            output = output.decode(errors="replace")
+        return -1, output.splitlines() + [f"FAIL  stopped after {STEP_LIMIT} s"], time.time() - start
     return result.returncode, result.stdout.splitlines(), time.time() - start
 
 
@@ -91,6 +98,7 @@ def main():
     parser.add_argument("--lane-def", required=True)
     parser.add_argument("--cluster-def", required=True)
     parser.add_argument("--cluster-lane", required=True)
+    parser.add_argument("--klayout-tech", required=True)
     parser.add_argument("--jobs", type=int, default=4)
     arguments = parser.parse_args()
     os.makedirs(arguments.views, exist_ok=True)
@@ -110,9 +118,27 @@ def main():
                 steps.append((f"{level} netlist at {corner}, {mode}", ["sta", "-no_splash", "-exit",
                               "flow/views/read_timing.tcl"],
                               {**environment, "VIEW_CORNER": corner, "VIEW_MODE": mode}))
+        for corner in CORNERS:
+            steps.append((f"{level} parasitic annotation at {corner}", ["sta", "-no_splash", "-exit",
+                          "flow/views/annotation.tcl"], {**environment, "VIEW_CORNER": corner}))
         steps.append((f"{level} layout", ["klayout", "-b", "-rd", f"gds={arguments.views}/{level}/{level}.gds",
                       "-rd", f"def_file={definitions[level]}", "-rd", f"top={level}",
                       "-rd", f"expected_cells={facts['merged']}", "-r", "flow/views/read_gds.py"], {}))
+
+    # lane abstract against its layout, cluster clock model against flat timing
+    folder = os.path.join(arguments.views, "rnm_lane")
+    steps.append(("rnm_lane abstract against layout", [sys.executable, "flow/views/abstract_cover.py",
+                  "--gds", f"{folder}/rnm_lane.gds", "--lef", f"{folder}/rnm_lane.lef",
+                  "--tech", arguments.klayout_tech, "--top", "rnm_lane",
+                  "--max-layer", setting(LEVELS["rnm_lane"]["config"], "MAX_ROUTING_LAYER")], {}))
+    long_steps = []
+    for corner in CORNERS:
+        long_steps.append(len(steps))
+        steps.append((f"rnm_cluster clock model at {corner} against flat timing", ["sta", "-no_splash", "-exit",
+                      "flow/views/clock_model.tcl"], {"VIEW_DIR": arguments.views, "VIEW_CORNER": corner}))
+
+    # The flat clock runs take the longest, so they are started first.
+    order = long_steps + [index for index in range(len(steps)) if index not in long_steps]
 
     failed, lines = check_files(arguments.views, arguments.cluster_lane)
     log = ["== files", *lines, ""]
@@ -121,9 +147,9 @@ def main():
         log.append("Views are missing, empty or differ, so nothing is read back.")
     else:
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            futures = [pool.submit(run, command, environment) for _, command, environment in steps]
-            for (name, command, _), future in zip(steps, futures):
-                status, output, seconds = future.result()
+            futures = {index: pool.submit(run, steps[index][1], steps[index][2]) for index in order}
+            for index, (name, command, _) in enumerate(steps):
+                status, output, seconds = futures[index].result()
                 errors = [line for line in output if ERROR.match(line)]
                 passed = status == 0 and not errors
                 log += [f"== {name}", f"$ {' '.join(command)}", *condense(output)]
