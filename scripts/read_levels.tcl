@@ -70,8 +70,17 @@ foreach library $libraries {
 puts "info  $level $mode $corner: [llength $libraries] libraries, $rewritten of them as rewritten by sign-off"
 
 # netlists
-# The lane's own netlist stands in for its abstract, so every copy is timed flat.
-read_verilog $::env(LANE_SIGNOFF)/layout/final.v
+# The lane's own netlist stands in for its abstract, so every copy is timed flat. Where LANE_MODEL names the lane's
+# Liberty view of this corner instead, the lanes are timed as the cluster's sign-off times them.
+set model [expr {[info exists ::env(LANE_MODEL)] && $::env(LANE_MODEL) ne ""}]
+if {$model} {
+  if {$level ne "rnm_cluster" || ![file readable $::env(LANE_MODEL)]} {
+    fail_now "LANE_MODEL $::env(LANE_MODEL) is unreadable or not for rnm_cluster"
+  }
+  read_liberty $::env(LANE_MODEL)
+} else {
+  read_verilog $::env(LANE_SIGNOFF)/layout/final.v
+}
 if {$level eq "rnm_cluster"} {
   read_verilog $::env(CLUSTER_SIGNOFF)/layout/final.v
 }
@@ -114,7 +123,9 @@ proc readable_parasitics {file copy} {
 
 # The cluster's file goes first. A lane's file read after it joins each net that crosses the lane's edge to the
 # cluster's part of that net, and one read before it is dropped on those nets.
-set lane_spef [readable_parasitics $::env(LANE_SIGNOFF)/parasitics/$corner.spef $::env(FLAT_DIR)/rnm_lane_$corner.spef]
+if {!$model} {
+  set lane_spef [readable_parasitics $::env(LANE_SIGNOFF)/parasitics/$corner.spef $::env(FLAT_DIR)/rnm_lane_$corner.spef]
+}
 set copies {}
 if {$level eq "rnm_cluster"} {
   set copies [get_cells -filter "ref_name == rnm_lane" *]
@@ -123,8 +134,10 @@ if {$level eq "rnm_cluster"} {
   }
   read_spef [readable_parasitics $::env(CLUSTER_SIGNOFF)/parasitics/$corner.spef \
     $::env(FLAT_DIR)/rnm_cluster_$corner.spef]
-  foreach copy $copies {
-    read_spef -path [get_full_name $copy] $lane_spef
+  if {!$model} {
+    foreach copy $copies {
+      read_spef -path [get_full_name $copy] $lane_spef
+    }
   }
 } else {
   read_spef $lane_spef

@@ -69,7 +69,18 @@ if {$tree} {
 }
 set_clock_latency -source 0 [all_clocks]
 
+# clock slew at the pin
+# The cluster's taps reach the lanes' clk pins with a slew of 40, 36 and 34 ps at SS, TT and FF (cluster route 8).
+# With the ideal edge that the SDC leaves once the driving cell is dropped, the lane's first clock buffer came out
+# 9 ps faster at SS than in flat timing, and the model's export arcs with it.
+set_input_transition [dict get {slow 40 typical 36 fast 34} $corner] [get_ports clk]
+
 write_timing_model -library_name rnm_lane_$corner $out/rnm_lane_$corner.lib
+
+# abstract
+# The obstruction covers the core area, which holds every shape of the lane on M1 to M6 (views-check compares them
+# with the lane's layout). The 1.08 um margin up to the outline stays open to the cluster's channels: obstructed on
+# all of M1 to M6, or on M6 alone, it made the cluster's global route 12 to 13% longer (cluster routes 9 and 10).
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/rnm_lane.lef
 }
