@@ -118,10 +118,11 @@ $(LANE)/final.gds: $(LANE)/final.odb
 # Each corner is written in an openroad session of its own. The platform has one extraction rule set, so the three
 # SPEF files hold the same parasitics.
 LANE_VIEWS_DIR := $(LANE)/views
-$(LANE_VIEWS_DIR)/rnm_lane_slow.spef: $(LANE)/final.odb flow/lane/views.tcl
+$(LANE_VIEWS_DIR)/rnm_lane_slow.spef: $(LANE)/final.odb flow/lane/views.tcl flow/views/port_wires.tcl
 	mkdir -p $(LANE_VIEWS_DIR)
 	for corner in slow typical fast; do \
-	  $(call lane_stage,flow/lane/views.tcl,11_views_$$corner,VIEW_CORNER=$$corner) || exit 1; \
+	  $(call lane_stage,flow/lane/views.tcl,11_views_$$corner,VIEW_CORNER=$$corner VIEW_DB=$(LANE)/final.odb \
+	    VIEW_DIR=$(LANE_VIEWS_DIR)) || exit 1; \
 	done
 
 $(LANE_VIEWS_DIR)/rnm_lane.lef: $(LANE_VIEWS_DIR)/rnm_lane_slow.spef flow/cluster/abstract.tcl constraints/func/rnm_lane.sdc
@@ -160,7 +161,7 @@ lane-routed-picture: $(LANE)/final.odb
 
 # continuous integration
 # Mutants are drawn at the cluster level, whose RTL holds the lane's, so each bench build serves both levels.
-ci: lane-check lane-early cluster-early
+ci: lane-check lane-early cluster-early cluster-check
 	python3 -m unittest discover -s model -p 'test_*.py'
 	signoff run signoff/rnm_lane.toml --only lock,design,bench --out build/signoff/ci_rnm_lane
 	signoff run signoff/rnm_cluster.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_rnm_cluster

@@ -433,14 +433,25 @@ Limits held by the project's scripts
 The sign-off command does not measure every target.
 The limits below are held by the project's own scripts and the testbench, and a miss stands in the pending list with its figure until it is met.
 
-=========================================================== ===================================
+=========================================================== ============================================================
 limit                                                       held by
-=========================================================== ===================================
+=========================================================== ============================================================
 SLVT at most 25% of the instances at each level             netlist count at each level
-lane placed utilization at most 58%                         floorplan check in CI
+lane placed utilization at most 58%                         ``scripts/check_floorplan.tcl`` on the placed lane, in CI
+                                                            (``make lane-check``)
 lane routed utilization 58% within 2 points, 3:2 outline    routed lane record
-channels at most 12 um and macro keep-outs                  floorplan check in CI
-pin sides, macro orientation, chains and routing layers     floorplan check in CI
+lane pin edge and layers, core margin, chains, M1 to M6     ``scripts/check_floorplan.tcl``, in CI
+cluster channels at most 12 um                              ``scripts/check_channels.tcl`` after global placement in
+                                                            CI (``make cluster-check``) and on the routed cluster in
+                                                            sign-off (``make own-checks-physical``)
+memory keep-outs, memory sites and read-data ends           ``scripts/check_cluster_floorplan.tcl`` after global
+                                                            placement in CI (``make cluster-check``) and on the
+                                                            routed cluster in sign-off (``make own-checks-physical``)
+lane sites, orientations and M7 feed points, pin sides      ``scripts/check_cluster_floorplan.tcl``, in CI and sign-off
+cluster scan chains, lockup latches and scan enable         ``scripts/check_cluster_floorplan.tcl``, in CI and sign-off
+cluster layer settings, M8 and M9 straps, supply pins       ``scripts/check_cluster_floorplan.tcl``, in CI and sign-off
+cluster signal wires up to M7, only power on M8 and M9      ``scripts/check_cluster_floorplan.tcl`` on the routed
+                                                            cluster, in sign-off only (``make own-checks-physical``)
 insertion delay and skew of the clock table                 flat timing across both levels
 timing across the lane boundary                             flat timing across both levels
 latencies of 7 and 5 cycles, one-cycle accumulator          testbench
@@ -448,4 +459,4 @@ at least 12.0 million steps a second                        ``test=sustained``
 every scan chain shifts                                     scan shift simulation
 no control output unknown after reset                       four-state Icarus simulation
 IR drop under the sustained workload                        IR maps at each level
-=========================================================== ===================================
+=========================================================== ============================================================
