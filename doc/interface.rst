@@ -52,6 +52,8 @@ The lanes' registers and the program memories are not part of that mean, whether
 An input delay or output delay given for a port of the cluster is measured from that arrival.
 ``step_start`` is taken as a level on each edge, so the host drives it high for one ``clk`` cycle for each step.
 In functional operation ``scan_en`` and ``test_mode`` are low.
+In scan shift ``test_mode`` is held high for the whole test, and the cluster's constraints hold ``scan_en`` high as well.
+``scan_en`` reaches the scan flops of both clocks through one buffer chain, so the cluster's sign-off does not time it from the port, while each lane times its own ``scan_en`` against the lane's budget below.
 
 Address map
 -----------
@@ -252,6 +254,7 @@ An instruction presented with ``instr_valid`` at edge *n* issues in cycle *n* (i
 A configuration access presented at edge *n* is done in cycle *n* + 1, and ``cfg_rdata`` holds the read value from cycle *n* + 2 until the next read.
 A configuration read with ``cfg_addr[7]`` set returns zero.
 The cluster presents state-file accesses only while no step is running, so they never meet an instruction.
+In scan shift the lane's ``scan_en`` is timed like its other inputs, within 5 ns of the mean clock arrival at the lane's registers with a minimum of 0, and ``test_mode`` is held high.
 
 Instruction
 -----------

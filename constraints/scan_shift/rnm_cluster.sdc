@@ -9,7 +9,9 @@ set_clock_uncertainty -setup 60 [get_clocks hclk]
 set_clock_uncertainty -hold 10 [get_clocks hclk]
 
 # shift mode
-# scan_en selects the scan inputs of every flop and test_mode holds the clock gates open
+# test_mode holds the clock gates open for the whole test. scan_en is held too, although it turns between shift and
+# capture: it reaches the flops of both clocks through one buffer chain of about 3.3 ns, and timed against both
+# clocks its pairings across them would need a bound within the crossings' 943 ps. Each lane times its own scan_en.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 

@@ -10,8 +10,8 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late 1.05 -cell_delay -net_delay
 
 # test inputs
-# shift holds scan_en and test_mode high, so every flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# test_mode is held high for the whole test, so every clock gate is open. scan_en turns between shift and capture,
+# so it is no case here: it is timed as an input of the shift clock with the other ports, into every scan flop.
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads

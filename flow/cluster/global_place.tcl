@@ -7,7 +7,7 @@ set_dont_use [get_lib_cells $::env(DONT_USE)]
 
 # test inputs free
 # Case analysis would leave scan_en and test_mode unbuffered, so the flow times them as ordinary inputs. Sign-off
-# holds them in each mode.
+# times scan_en in shift and holds test_mode in both modes.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 

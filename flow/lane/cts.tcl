@@ -116,9 +116,8 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 
 # test inputs for hold only
-# Sign-off times the setup of scan_en and test_mode in shift alone, at 10 ns, and holds them constant in functional
-# operation. The flow keeps their hold paths and drops their setup paths at the functional period, whose repair
-# only adds area.
+# Sign-off times scan_en in shift alone, at 10 ns, and holds test_mode constant in both modes. The flow keeps the
+# hold paths of both and drops their setup paths at the functional period, whose repair only adds area.
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 
 # hold buffers
