@@ -158,6 +158,29 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# a copy of a buffer, fed from its input and placed at the centroid of the loads that it takes over
+proc twin {driver loads name net_name} {
+  set block [ord::get_db_block]
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    incr x $load_x
+    incr y $load_y
+  }
+  set twin [odb::dbInst_create $block [$driver getMaster] $name]
+  $twin setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $twin setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  [$twin findITerm A] connect [[$driver findITerm A] getNet]
+  [$twin findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $net
+}
+
 set slew_limit 60.0
 set reach [ord::microns_to_dbu 25.0]
 set match 15.0
@@ -265,26 +288,9 @@ foreach name $dense {
     continue
   }
   set far [lmap item [lrange [lsort -integer -index 0 $keyed] [expr {[llength $keyed] / 2}] end] {lindex $item 1}]
-  set x 0
-  set y 0
-  foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] sink_x sink_y
-    incr x $sink_x
-    incr y $sink_y
-  }
-  set twin [odb::dbInst_create $block [$driver getMaster] clock_eco_twin_$split]
-  $twin setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-  $twin setPlacementStatus PLACED
-  set twin_net [odb::dbNet_create $block clock_eco_twin_net_$split]
+  set twin_net [twin $driver $far clock_eco_twin_$split clock_eco_twin_net_$split]
   $twin_net setSigType CLOCK
-  set input [[$driver findITerm A] getNet]
-  [$twin findITerm A] connect $input
-  [$twin findITerm Y] connect $twin_net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $twin_net
-  }
-  lappend rewired $name [$twin_net getName] [$input getName]
+  lappend rewired $name [$twin_net getName] [[[$driver findITerm A] getNet] getName]
   puts "eco: leaf $name split, [llength $far] of [llength $keyed] registers to clock_eco_twin_$split"
   incr split
 }
@@ -364,8 +370,8 @@ puts [format "eco: lanes' latest flop %.1f ps, floor %.1f ps, %d registers on %d
 # repair on the extracted parasitics
 # The extraction holds only the nets that exist, and the resizer times a net that it creates with no wire at all, so
 # a buffer that repair_design or setup repair inserts comes out undersized once routed. Slew and setup are therefore
-# repaired by sizing only, which keeps every net and its parasitics. A driver of a pin over its slew limit (the SDC's
-# 250 ps or the Liberty's) takes the next larger drive of its kind until no pin is over. Hold buffers are short and
+# repaired by sizing only, which keeps every net and its parasitics. A driver of a pin over its slew target (225 ps
+# or the Liberty's limit) takes the next larger drive of its kind until no pin is over. Hold buffers are short and
 # stay beside their endpoints.
 set upsized 0
 for {set pass 0} {$pass < 4} {incr pass} {
@@ -395,7 +401,6 @@ foreach name [slew_drivers] {
   if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
     continue
   }
-  set master [$inst getMaster]
   set output [$inst findITerm Y]
   if {$output eq "NULL"} {
     continue
@@ -411,32 +416,15 @@ foreach name [slew_drivers] {
     continue
   }
   set far [lmap item [lrange [lsort -integer -index 0 $keyed] [expr {[llength $keyed] / 2}] end] {lindex $item 1}]
-  set x 0
-  set y 0
-  foreach iterm $far {
-    lassign [[$iterm getInst] getLocation] load_x load_y
-    incr x $load_x
-    incr y $load_y
-  }
-  set twin [odb::dbInst_create $block $master slew_twin_$twins]
-  $twin setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
-  $twin setPlacementStatus PLACED
-  set net [odb::dbNet_create $block slew_twin_net_$twins]
-  set input [[$inst findITerm A] getNet]
-  [$twin findITerm A] connect $input
-  [$twin findITerm Y] connect $net
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  lappend rewired [[$output getNet] getName] [$net getName] [$input getName]
+  set net [[$output getNet] getName]
+  set twin_net [twin $inst $far slew_twin_$twins slew_twin_net_$twins]
+  lappend rewired $net [$twin_net getName] [[[$inst findITerm A] getNet] getName]
   incr twins
 }
 global_connect
 puts "eco: $twins buffers given a twin, [llength [slew_violators]] pins left over their limit"
 
-# Flat timing read a lane's export path into the crossbar 10.9 ps worse than the lane's views do (cluster route 4),
-# so setup is repaired to 12 ps.
+# Setup is repaired to 12 ps, which leaves room above flat timing's margin of 5 ps.
 repair_timing -setup -setup_margin 12 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 # Sign-off read +4.95 ps of hold after a margin of 5 ps here (cluster route 4), so the margin is 8 ps.
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5

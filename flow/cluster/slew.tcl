@@ -1,3 +1,8 @@
+# repair target
+# Extraction at sign-off reads a routed slew a few ps apart from this session's, so data slew is repaired to 225 ps,
+# 10% inside the SDC's 250 ps, rather than to the limit itself.
+set_max_transition 225 [current_design]
+
 # pins over their slew limit at any corner, and their drivers
 proc slew_violators {} {
   sta::redirect_string_begin

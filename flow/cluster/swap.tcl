@@ -11,8 +11,8 @@ source flow/cluster/slew.tcl
 
 # threshold swap for slew
 # A driver of a pin still over its slew limit after the routed repair takes the next faster threshold of the same
-# cell, which has the same outline and pins, so the wires stay as routed. The limit is the SDC's 250 ps or the
-# Liberty's, and setup and hold are timed again after the swap.
+# cell, which has the same outline and pins, so the wires stay as routed. The target is 225 ps or the Liberty's
+# limit.
 set swapped 0
 for {set pass 0} {$pass < 2} {incr pass} {
   set drivers [slew_drivers]
@@ -156,6 +156,10 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 puts "swap: $faster_cells path cells to a faster threshold for setup"
+
+# worst slacks after the swaps
+# Hold is reported, not repaired: a faster threshold shortens a path by a few ps, and the ECO left every endpoint
+# 8 ps of hold margin for that.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 

@@ -38,13 +38,29 @@ for name, master, x, y, orient in re.findall(placed, components):
     width, height = sizes[master]
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
-    left, bottom = float(x) / units_per_um, float(y) / units_per_um
+    cell_left, cell_bottom = float(x) / units_per_um, float(y) / units_per_um
     layer = other
     for index, unit in enumerate(units):
         if unit in name.replace("\\", ""):
             layer = layers[index]
             break
-    top.shapes(layer).insert(pya.DBox(left, bottom, left + width, bottom + height))
+    top.shapes(layer).insert(pya.DBox(cell_left, cell_bottom, cell_left + width, cell_bottom + height))
+
+# legend
+names = ["decode", "state file", "multiplier 0", "multiplier 1", "multiplier 2", "multiplier 3", "accumulator",
+         "round and saturate", "PWL", "compare", "import", "configuration", "clock buffers", None]
+labels = layout.layer(len(units) + 3, 0)
+row = 0
+for index, name in enumerate(names + ["other cells"]):
+    if name is None:
+        continue
+    layer = other if index == len(names) else layers[index]
+    x, y = right + 4.0, top_edge - 5.0 * (row + 1)
+    top.shapes(layer).insert(pya.DBox(x, y, x + 3.5, y + 3.5))
+    top.shapes(labels).insert(pya.DText(name, x + 5.0, y + 0.5))
+    row += 1
+top.shapes(labels).insert(pya.DText("%.2f x %.2f um" % (right - left, top_edge - bottom),
+                                    right + 4.0, top_edge - 5.0 * (row + 1)))
 
 view = pya.LayoutView()
 view.show_layout(layout, False)
@@ -57,6 +73,12 @@ for number, layer in enumerate(layers):
     node.frame_color = colour
     node.dither_pattern = 0 if layer != outline else 1
     view.insert_layer(view.end_layers(), node)
+node = pya.LayerPropertiesNode()
+node.source = f"{len(units) + 3}/0@1"
+node.frame_color = 0x000000
+view.insert_layer(view.end_layers(), node)
 view.set_config("background-color", "#ffffff")
-view.zoom_fit()
+view.set_config("default-text-size", "2.5")
+view.set_config("grid-visible", "false")
+view.zoom_box(pya.DBox(left - 1.0, bottom - 1.0, right + 42.0, top_edge + 1.0))
 view.save_image(png_file, int(width_px), int(int(width_px) * 2 / 3))
