@@ -6,14 +6,15 @@ SIGNOFF_LANE_JOBS  ?= 4
 
 # whole sign-off runs
 # The command exits 0 for OPEN as for PASS, so a run counts as passed only when its last line is SIGNOFF PASS.
+# Each whole run writes its figures to runs/signoff.csv.
 signed_off = test "$$(jq -r .verdict $1/report.json)" = PASS
 
 signoff-lane: $(LANE)/final.gds
-	signoff run signoff/rnm_lane.toml -j $(SIGNOFF_LANE_JOBS) --out $(SIGNOFF_OUT)/rnm_lane
+	signoff run signoff/rnm_lane.toml -j $(SIGNOFF_LANE_JOBS) --record --out $(SIGNOFF_OUT)/rnm_lane
 	$(call signed_off,$(SIGNOFF_OUT)/rnm_lane)
 
 signoff-cluster: $(CLUSTER)/final/6_final.gds
-	signoff run signoff/rnm_cluster.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/rnm_cluster
+	signoff run signoff/rnm_cluster.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/rnm_cluster
 	$(call signed_off,$(SIGNOFF_OUT)/rnm_cluster)
 
 # every level from its sources to GDS, then the command, the project's own checks and the hand-off views
