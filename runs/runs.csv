@@ -20,3 +20,5 @@ rnm_cluster_route_5,routed,-0.0025,-0.0025,0.0080,0,1,3846,,
 rnm_cluster_route_6,routed,0.0119,0.000,0.0074,0,1,3868,,
 rnm_cluster_route_7,routed,0.0101,0.000,0.0078,0,1,,,
 rnm_cluster_route_8,routed,0.0101,0.000,0.0078,0,0,3869,,
+rnm_cluster_route_9,global_route,-0.277,-2.030,,0,,,,
+rnm_cluster_route_10,global_route,,,,0,,,,

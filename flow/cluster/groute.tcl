@@ -17,17 +17,20 @@ proc reroute {} {
   detailed_placement -max_displacement {100 50}
   global_route -end_incremental -congestion_report_file $::cluster/reports/congestion_repair.rpt
 }
+# Slew is repaired to 20% inside the SDC's 250 ps on the global routes. Release 1.0 repaired to 237.5 ps here and its
+# detailed routes ended up to 12.5 ps above that; the ECO then holds 225 ps on the extracted wires.
 estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 20 -cap_margin 10
 reroute
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 reroute
 
-# The hold buffers and the rerouted nets move setup and slew again, so a last round repairs both with less margin.
+# The hold buffers and the rerouted nets move setup and slew again, so a last round repairs them again, setup and
+# hold with less margin.
 estimate_parasitics -global_routing
-repair_design -slew_margin 5 -cap_margin 5
+repair_design -slew_margin 20 -cap_margin 5
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5 -max_buffer_percent 30
 reroute
