@@ -7,6 +7,10 @@ It is built in ASAP7 for ``clk`` at 943 ps and ``hclk`` at 2.0 ns, asynchronous 
 What is seen at the ports and registers is specified in Osakor-RNM interface, and the floorplan, clocking and power grid are derived in Osakor-RNM plan.
 
 Each figure below names the run that measured it.
+The cluster's figures rest partly on views of its parts.
+The cluster's sign-off times each lane by the lane's Liberty view and abstract and each program memory by the kit's view, which exists for TT only and is derated by 10% at every corner, and it counts each lane's power from the lane's own run and each memory's from that view with 5 mW added.
+Its setup, hold, clock latency, port skew, power and IR drop are therefore estimates, and the tables mark them so.
+Flat timing and the flat clock tree put the lanes' netlists and parasitics in place of their views, but still time the memories by the typical view.
 Unless a row says otherwise, figures come from release 1.0 (runs/release_1_0.rst), in which ``make signoff`` built both levels from an empty build folder and the sign-off command gave SIGNOFF PASS at both levels, in whole runs and with the release bars.
 The released lane is lane route 4 and the released cluster is cluster route 8 (runs/rnm_lane_route_4.rst, runs/rnm_cluster_route_7.rst).
 
@@ -85,8 +89,8 @@ The Liberty views time each corner from the ``clk`` pin itself, with the cluster
 =================================================== ============ ============ ======== ======================
 figure                                              SS           FF           limit    source
 =================================================== ============ ============ ======== ======================
-mean arrival at the port registers of ``clk``       448.3 ps     291.3 ps              sign-off
-mean arrival at the port registers of ``hclk``      167.6 ps     98.6 ps               sign-off
+mean arrival at the port registers of ``clk``       448.3 ps     291.3 ps              sign-off, estimate
+mean arrival at the port registers of ``hclk``      167.6 ps     98.6 ps               sign-off, estimate
 latest arrival at any register, lanes included      518.4 ps     348.1 ps     595 ps   flat
 earliest arrival at any register                    434.9 ps     280.5 ps              flat
 skew over every register, lanes included            83.6 ps      67.7 ps      100 ps   flat
@@ -102,9 +106,9 @@ At TT the sign-off command reads a mean port-register arrival of 347.6 ps; flat 
 ======================================= ======================= ==============
 check                                   slack                   source
 ======================================= ======================= ==============
-setup at SS, ``func``                   +10.1 ps                sign-off
-setup at SS, ``scan_shift``             +315.9 ps               sign-off
-hold at FF, SS and TT, both modes       +7.8, +20.6, +14.5 ps   sign-off
+setup at SS, ``func``                   +10.1 ps                sign-off, estimate
+setup at SS, ``scan_shift``             +315.9 ps               sign-off, estimate
+hold at FF, SS and TT, both modes       +7.8, +20.6, +14.5 ps   sign-off, estimate
 flat setup at SS, ``func``              +2.3 ps                 flat
 flat hold at FF, ``func``               +7.8 ps                 flat
 flat setup and hold, ``scan_shift``     +315.9 ps, +7.8 ps      flat
@@ -144,8 +148,8 @@ The sustained workload runs the 16-state, 4-input model step after step (``+test
 =========== ======== ================= ================= ===========================================
 workload    power    VDD drop          VSS drop          source
 =========== ======== ================= ================= ===========================================
-power virus 182.8 mW 9.74 mV (1.55%)   8.48 mV (1.35%)   sign-off
-sustained   117.9 mW 6.04 mV (0.96%)   5.62 mV (0.89%)   the project's IR flow
+power virus 182.8 mW 9.74 mV (1.55%)   8.48 mV (1.35%)   sign-off, estimate
+sustained   117.9 mW 6.04 mV (0.96%)   5.62 mV (0.89%)   the project's IR flow, estimate
 =========== ======== ================= ================= ===========================================
 
 One lane takes 13.2 mW under the power virus (sign-off) and 5.90 mW under the sustained workload (the project's IR flow), and both cluster figures include eight lanes.
@@ -201,8 +205,8 @@ Capture has no constraint set of its own and is not simulated.
 ============ ======== ================================= =========================================================
 chain        clock    ports                             contents, from ``scan_in``
 ============ ======== ================================= =========================================================
-0 to 7       ``clk``  ``scan_in[k]``, ``scan_out[k]``   a top segment, then chain *k* of ``u_lane_0`` to
-                                                        ``u_lane_7`` in turn, with a lockup latch ahead of each lane
+0 to 7       ``clk``  ``scan_in[k]``, ``scan_out[k]``   a top segment, then chain *k* of the lanes in the
+                                                        order 0, 1, 2, 3, 7, 6, 5, 4, with eight lockup latches
 8            ``hclk`` ``scan_in[8]``, ``scan_out[8]``   the ``hclk`` registers
 ============ ======== ================================= =========================================================
 
@@ -238,8 +242,8 @@ The platform has one extraction rule set, so the SPEF files of the three corners
 view             file, ``LEVEL`` = ``rnm_lane`` or   contents
                  ``rnm_cluster``
 ================ =================================== ============================================================
-layout           ``LEVEL.gds``                       the streamed layout, the cluster's with the lanes and
-                                                     memories merged
+layout           ``LEVEL.gds``                       the streamed layout, the cluster's with the lanes merged and
+                                                     the program memories as empty cells
 abstract         ``LEVEL.lef``                       outline, pins, obstructions and supply pins (the lane's M6
                                                      straps, the cluster's M9 straps)
 timing           ``LEVEL_slow.lib``,                 SS, TT and FF, one set for both modes
@@ -253,10 +257,15 @@ constraints      ``LEVEL_func.sdc``,                 the level's SDC of each mod
                  ``LEVEL_scan_shift.sdc``
 ================ =================================== ============================================================
 
+The kit gives ``fakeram_256x128`` an abstract and a typical timing view but no layout, so the cluster's GDS holds each of the eight program memories as an empty cell of that name.
+The chip must merge the memory's own layout into those cells.
+The cluster's DRC and LVS ran without the memories' contents, so neither checked a memory's shapes or their spacing to the cluster's wires.
+
 The cluster's views are made with the released lane's views.
 ``make views-check`` read all 17 views back without an error in the release run.
 In the SS view the ``clk`` pin's ``min_clock_tree_path`` (389.2 and 413.3 ps, rise and fall) is larger than its ``max_clock_tree_path`` (267.6 and 285.1 ps), as OpenROAD's model writer gave them, while the FF view's pair is in order (263.1 and 277.0 ps against 342.9 and 369.8 ps).
-The chip should balance the ``clk`` pin with the latency given under Clock, not with these arcs.
+The chip should balance the ``clk`` pin of release 1.0 with the latency given under Clock, not with these arcs.
+The views that the flow now writes measure both paths over every clock sink with each lane's own tree added, and ``make views-check`` holds each within 10 ps of the flat tree's earliest and latest arrival at every corner.
 The lane's LEF holds its pins on the spine edge on M3 and M5 and its obstructions on M1 to M6.
 
 Open items
@@ -266,5 +275,7 @@ Open items
 What remains for the chip is listed here.
 
 - The worst data slew at SS reads 0.25 ns on one pin of the cluster (``_36900_/A``), at the SDC's 250 ps limit to the command's rounding, so that pin has no margin.
-- The lane's abstract leaves its 1.08 um core margin open on every layer. A router that drops into a lane's margin can short against the lane's obstruction, which the cluster's ECO blocks where it finds one (runs/rnm_cluster_route_7.rst).
+- The lane's abstract leaves its 1.08 um core margin open on every layer, though the lane has no shape there. A router that drops into the margin can still short against the edge of the lane's obstruction, which the cluster's ECO blocks where it finds one (runs/rnm_cluster_route_7.rst), and a chip that places the lane's abstract has no such step.
+- The program memories are empty cells in the cluster's GDS (see Views).
+- Release 1.0's SPEF files leave 10 unused input ports at each level without parasitics, and its cluster holds ``scan_en`` by case analysis in ``scan_shift``, so the cluster's scan enable tree is not timed.
 - The program memories' timing and power are the views' own estimates, with 5 mW added to each memory.

@@ -245,6 +245,7 @@ south lane     R0 or MY          south
 
 The outline follows from the lane size, the memory height and the channels.
 The spine is the memory height of 84 um with a 5 um keep-out above and below.
+The built floorplan keeps 2.7 um between the memories and the lane rows (``SPINE_MARGIN``) and a 1.0 um halo round each memory (``MACRO_HALO``), and the cluster floorplan check holds those values.
 
 ========== ============================================================= ========
 direction  parts (um)                                                    total
@@ -400,8 +401,8 @@ It has only a QN output. Data can therefore invert along a chain, and the scan s
 chain           clock    path
 =============== ======== =================================================================
 lane, 0 to 7    ``clk``  inside the lane
-cluster, 0 to 7 ``clk``  a top segment, then chain *k* of lanes 0 to 7 in turn, with a
-                         lockup latch at each lane boundary
+cluster, 0 to 7 ``clk``  a top segment, then chain *k* of the lanes in the order 0, 1, 2,
+                         3, 7, 6, 5, 4, with eight lockup latches between the trees
 cluster, 8      ``hclk`` the ``hclk`` flops
 =============== ======== =================================================================
 

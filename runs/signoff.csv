@@ -25,11 +25,11 @@ rnm_lane,cell_area_um2,4457.32
 rnm_lane,core_area_um2,7814.73
 rnm_lane,die_area_um2,8209.56
 rnm_lane,excepted_endpoints,0
-rnm_lane,exceptions,4
+rnm_lane,exceptions,3
 rnm_lane,hold_slack_ns,0.010621
 rnm_lane,period_ns,0.943
 rnm_lane,power_mw,13.202
 rnm_lane,setup_slack_ns,0.015651
 rnm_lane,synth_cells,31399
-rnm_lane,timed_endpoints,16130
+rnm_lane,timed_endpoints,20087
 rnm_lane,wire_length_um,169302

@@ -79,8 +79,7 @@ write_timing_model -library_name rnm_lane_$corner $out/rnm_lane_$corner.lib
 
 # abstract
 # The obstruction covers the core area, which holds every shape of the lane on M1 to M6 (views-check compares them
-# with the lane's layout). The 1.08 um margin up to the outline stays open to the cluster's channels: obstructed on
-# all of M1 to M6, or on M6 alone, it made the cluster's global route 12 to 13% longer (cluster routes 9 and 10).
+# with the lane's layout), and leaves the 1.08 um margin up to the outline open.
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/rnm_lane.lef
 }

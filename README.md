@@ -17,10 +17,16 @@ The specification is in `doc/interface.rst` (ports, registers, timing and behavi
 
 ## Status
 
-Release 1.0 is signed off at both levels. `make signoff` rebuilt the lane and the cluster from their sources in an empty build folder at commit 280eccd, and the sign-off command gave SIGNOFF PASS on each level in its whole run and again with the release bars (`signoff run signoff/NAME.toml --release`); the project's own checks and both view targets passed in the same run (runs/release_1_0.rst).
+Release 1.0 (commit 280eccd) is the signed-off release. `make signoff` rebuilt the lane and the cluster from their sources in an empty build folder at that commit, and the sign-off command gave SIGNOFF PASS on each level in its whole run and again with the release bars (`signoff run signoff/NAME.toml --release`); the project's own checks and both view targets passed in the same run (runs/release_1_0.rst).
 RTL is frozen (runs/rtl_freeze.rst) with the lane at 110.970 x 73.980 um and the cluster at 475.200 x 248.400 um, the outlines that the limits hold.
-The released lane is lane route 4 and the released cluster is cluster route 8 (runs/rnm_lane_route_4.rst, runs/rnm_cluster_route_7.rst), and `signoff/pending` is empty.
-Every figure below comes from the release run. Sign-off figures are the command's own; the own checks are the project's scripts (flat timing and the flat clock tree time the cluster with each lane's netlist and parasitics, while the cluster's sign-off uses the lane's Liberty views).
+The table below gives release 1.0's figures. Sign-off figures are the command's own; the own checks are the project's scripts (flat timing and the flat clock tree time the cluster with each lane's netlist and parasitics, while the cluster's sign-off uses the lane's Liberty views). The cluster's sign-off figures rest on the lanes' views and on the program memory's typical-only view, so they are estimates in that sense (doc/integration.rst).
+
+Release 1.0.1, which corrects the hand-off views, is not made yet. The main branch has changed since 1.0 as follows, and the first release run of 1.0.1 (commit 1241d09, runs/release_1_0_1.rst) signed off the lane but was stopped in the cluster's global-route stage at setup -391.7 ps, so the cluster on the main branch is not signed off.
+
+- The lane's Liberty views are written with the cluster's clock slew at the lane's `clk` pin (40 ps at SS). With the ideal edge of release 1.0 they read the lanes' export paths 9.4 to 12.0 ps better than flat timing; now the two agree within 2.5 ps on release 1.0's layout, and `make check-boundary-paths` holds them within 3 ps (runs/rnm_cluster_boundary_1.rst). Flat timing also judges hold at SS and keeps 5 ps of setup.
+- The cluster's Liberty views carry clock tree paths measured over every clock sink with each lane's own tree added (release 1.0's SS view gave a `max_clock_tree_path` of 267.6 ps, below its minimum). Every driven net is annotated in both levels' SPEF (release 1.0 left 10 unused input ports without parasitics at each level). `make views-check` holds all three and compares the lane's GDS with its abstract.
+- The lane's `scan_shift` mode times `scan_en` (setup +4.47 ns at SS); the cluster's still holds it, see signoff/pending.
+- The cluster's flow repairs data slew to 200 ps on the global routes and 225 ps in the ECO, and a floorplan, scan and layer check of the cluster runs in `make ci` and `make signoff`.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -61,11 +67,15 @@ The hot spots of the power-virus maps, what drew the current and what cleared ea
 
 Open items and known weaknesses:
 
+- The first release run of 1.0.1 lost 400 ps in the cluster's global routing: wirelength 794,399 um against 708,747 um in release 1.0 for the same placement within 0.3% of HPWL, 27 overflow iterations against 10, and setup -535.2 ps before the stage's repair and -391.7 ps after it (runs/rnm_cluster_route_9.rst). The cause has not been found.
+- The cluster's `scan_en` is held by case analysis in `scan_shift`, because its single 3.3 ns buffer chain reaches flops of both clocks (signoff/pending).
+- The lane's abstract leaves its 1.08 um core margin open, though no lane shape lies there; the cluster's ECO still blocks a strip where its router shorts against a lane (runs/rnm_cluster_route_7.rst, runs/rnm_cluster_route_9.rst).
+- The program memories are empty cells in the cluster's GDS, and the cluster's DRC and LVS ran without their contents.
 - The cluster's trunk reaches the lane clock pins at 286.8 to 293.0 ps on M6 and M7 (flow, final stage), against the 240 ps planned; flat insertion and skew still meet the aims of 560 ps and 90 ps.
-- One cluster pin reads 0.25 ns of data slew at SS, at the SDC's limit, and flat setup at SS is +2.3 ps against the cluster run's +10.1 ps, because the flat session times the lanes with their own parasitics.
-- The lane's abstract leaves its 1.08 um core margin open on every layer; the cluster's ECO blocks a strip where its router shorts against a lane (runs/rnm_cluster_route_7.rst).
+- In release 1.0 one cluster pin reads 0.25 ns of data slew at SS, at the SDC's limit, and flat setup at SS is +2.3 ps against the cluster run's +10.1 ps.
+- runs/signoff.csv holds the lane's figures of the 1.0.1 attempt and the cluster's of cluster route 6.
 - Two mutants survive with no test that can reach them: at the cluster, an inverted accumulator bank index that program rule 3 hides (runs/rnm_cluster_mutants_1.rst), and at the lane, a missing reset of `access_valid` that changes only a read cut by `rst_n` (runs/rnm_lane_mutants_1.rst).
-- The tests added for the lane's mutants came after the release commit; the bench, coverage and mutant figures of that later commit are in runs/release_1_0.rst.
+- The tests added for the lane's mutants came after release 1.0's commit; the bench, coverage and mutant figures of that later commit are in runs/release_1_0.rst.
 - Laying the cluster's chains by clock leaf did not lower its hold buffers (4,492 against 4,069), unlike the lane's (567 against 2,575); where the cluster's hold buffers go has not been broken down.
 - Placement guided by the plan's data flow was run at the lane and not taken (runs/rnm_lane_place_6.rst).
 - The lane is 31,399 cells at synthesis against an estimate near 27,000, and the top 22,242 against 16,000; three slots would come nearer the lane estimate but miss the throughput goal (runs/rnm_lane_slots.rst).
@@ -77,10 +87,10 @@ Open items and known weaknesses:
 Each stage saves a database under `build/` and reruns only when the content of its inputs changes.
 `make views` writes the hand-off views of both levels into `build/views/rnm_lane` and `build/views/rnm_cluster` (GDS, LEF abstract, Liberty at SS, TT and FF timing both modes, netlist, SPEF per corner and SDC per mode, the Liberty and SDC without a driving cell on the clock ports), and `make views-check` reads each of them back with OpenROAD, OpenSTA and KLayout into `build/views/readback.log`; doc/integration.rst describes them.
 `make signoff` runs every level from its sources to GDS, then `signoff run` on each level, the project's own checks (`own-checks-physical`, `own-checks-sim`, `own-checks-ir`) and both view targets, and lists the exit status, start, end and sign-off verdict of each step in `build/signoff/steps.txt` (a sign-off step passes only on SIGNOFF PASS), with each step's log in `build/signoff/logs/`. Steps that don't depend on each other run side by side: the lane's sign-off (4 jobs) beside the cluster's flow, and the simulations beside the cluster's sign-off (10 jobs). The IR maps and the physical checks read both sign-off runs and follow them.
-For release 1.0 it ran from a clean checkout in 2 hours 52 minutes of steps (runs/release_1_0.rst).
+For release 1.0 it ran from a clean checkout in 2 hours 52 minutes of steps on this machine (runs/release_1_0.rst); a clean-checkout run on another machine of the same kind took 5 hours 20 minutes, 1 hour 45 minutes of it in the lane's flow and 1 hour 57 minutes in the cluster's. In the 1.0.1 attempt the lane's flow took 54 minutes.
 
-`make ci` is the test command: it runs the reference model's unit checks, `signoff run --only lock,design,bench` at both levels with mutants and coverage at the cluster, the lane flow through placement and chain stitching with the floorplan and scan check (`scripts/check_floorplan.tcl`), and `signoff run --early` at both levels (the cluster's on its synthesized netlist).
-From a clean checkout with an empty HOME it took 14 minutes at commit 8c59e41, most of it in the lane flow and the mutants.
+`make ci` is the test command: it runs the reference model's unit checks, `signoff run --only lock,design,bench` at both levels with mutants and coverage at the cluster, the lane flow through placement and chain stitching with the lane's floorplan and scan check (`scripts/check_floorplan.tcl`), the cluster's flow through global placement with its floorplan, scan and channel checks (`make cluster-check`, `scripts/check_cluster_floorplan.tcl`), and `signoff run --early` at both levels (the cluster's on its synthesized netlist).
+From a clean checkout with an empty HOME it took 14 minutes at commit 8c59e41, and 20 minutes 30 seconds at commit 1241d09 with the cluster's check added, while a release run shared the machine.
 
 The project needs the tools installed on the build machine: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts in `/opt/orfs/flow` with its ASAP7 platform, OpenROAD and OpenSTA, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3 and `jq`.
 
@@ -94,7 +104,7 @@ The project needs the tools installed on the build machine: the `signoff` comman
 | `model/`, `tests/cases/` | the cycle-level reference model and the case files it generates |
 | `constraints/` | SDC by mode (`func`, `scan_shift`) and level |
 | `flow/` | ORFS synthesis settings and the project's Tcl stages for each level |
-| `scripts/` | the floorplan and scan check and the project's own checks (SLVT, utilization, channels, clock tree, flat timing, scan shift, reset, IR maps) |
+| `scripts/` | the floorplan and scan checks of both levels and the project's own checks (SLVT, utilization, channels, clock tree, flat timing, boundary paths, scan shift, reset, IR maps) |
 | `signoff/` | sign-off configurations and the specification's limits |
 | `runs/` | the table of runs, run records and layout pictures |
 | `doc/` | specification, plan and design review |
