@@ -68,8 +68,23 @@ hold before the hold repair   -34.3 ps    -420.4 ps (``u_bool.lane_bool_in[18]``
 The slew repair now works to 200 ps instead of 225 ps, which accounts for part of its buffers, but routes 9 and 10
 had lost as much with the old slew margin (runs/rnm_cluster_route_9.rst). Placement HPWL after the clock tree's repair
 is 573,757 um against 572,453 um, and the clock reached the lanes' pins and the Boolean strip's registers within 8 ps
-of release 1.0's arrivals there. The hold buffers of the clock-tree stage were 4,258 against 3,984. What changed
-between the clock tree and the global route has not been found.
+of release 1.0's arrivals there. The hold buffers of the clock-tree stage were 4,258 against 3,984.
+
+Three stage runs after the stop narrow it down:
+
+=============================================================== =============== ============ ===========
+input of the global-route stage                                 wirelength      iterations   setup after
+=============================================================== =============== ============ ===========
+release 1.0's trim database, new lane views, new stage script   708,747 um      10           +10.2 ps
+this run's trim database, release 1.0's lane views              (stopped)       21 or more
+release 1.0's placement, new lane views from the clock tree on  (stopped)       21 or more
+=============================================================== =============== ============ ===========
+
+With release 1.0's database the new views and the 200 ps slew target route and repair as release 1.0 did, so the
+loss is made before the global route, in the clock-tree and hold stages that the new views feed. Those stages added
+4,856 hold buffers on release 1.0's placement (hold -29.6 ns in all before repair, against -21.6 ns in release 1.0),
+4,777 in route 9 and 4,258 in this run, against 3,984. The lane views' hold arcs moved with the clock slew at the
+pin. That the extra hold buffers crowd the channels is likely but not shown.
 
 What else was checked
 ---------------------
@@ -95,8 +110,8 @@ These ran on release 1.0's databases and views, not on a 1.0.1 build:
   after its repeat, and after the threshold swap 8 pins stood at 226 to 239 ps, three of them on one lane export pin
   (``u_lane_1/export_data[34]``, fanout 4), which sizing at the cluster cannot fix. This led to the 200 ps target of the
   global-route stage.
-- CI (``.ci/run`` with an empty HOME) on commit 1241d09 passed in 20 minutes 30 seconds, with the release run on the
-  same machine.
+- CI (``.ci/run`` with an empty HOME) passed on commit 1241d09 in 20 minutes 30 seconds, with the release run on the
+  same machine, and on commit 3427301 in 20 minutes 18 seconds.
 
 Not done
 --------
