@@ -109,8 +109,10 @@ module core_access (
   assign register_index = address[11:2];
   assign register_data = data[8:0];
 
-  // memory accesses and lane reads wait, everything else ends in DECODE
-  assign waiting = !error && (memory_region || (lane_region && !write));
+  // memory and lane accesses wait, cluster registers and errors end in DECODE. A lane write is acknowledged
+  // only after it has reached its register: rst_n clears the configuration pipeline's valid bits, so an
+  // acknowledge that went out earlier could be followed by a reset that drops the write
+  assign waiting = !error && (memory_region || lane_region);
   assign finish = (state == DECODE && !waiting) || (state == BUSY && count == 2'd0);
   assign decode_error = state == DECODE && error;
 
@@ -161,7 +163,8 @@ module core_access (
     end
   end
 
-  // memory accesses finish 3 cycles after DECODE, lane reads 4
+  // memory accesses finish 3 cycles after DECODE, lane accesses 4: a lane write reaches its register on the
+  // 4th edge after DECODE (config_bus, lane_config's request and access stages, then the register)
   always_ff @(posedge clk) begin
     if (state == DECODE) begin
       count <= memory_region ? 2'd2 : 2'd3;
