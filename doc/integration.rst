@@ -174,7 +174,7 @@ reset        ``clk`` cycles ``hclk`` cycles minimum
 ============ ============== =============== =======
 
 Every port accepts a transfer in the first cycle after its reset ends.
-While the ``hclk`` side still sees the core domain in reset, every AHB-Lite transfer ends with ERROR.
+Every AHB-Lite transfer taken while the ``hclk`` side still sees the core domain in reset ends with ERROR.
 Program memories and state files are not reset, and every program initializes the accumulators that it reads (Osakor-RNM interface, section Program rules).
 The host brings a cluster up in this order:
 

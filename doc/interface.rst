@@ -126,6 +126,7 @@ offset name          width reset   contents
 0x902C ``XBAR7``     8     0       import selects of lane 7
 ====== ============= ===== ======= ===================================================================
 
+Reads are zero-extended, and writes take the low bits of ``ahb_hwdata`` (``LENGTH`` is checked on all 32 bits).
 Other offsets in 0x9000 to 0x9FFF read as zero and ignore writes.
 All cluster registers are in the ``clk`` domain and are cleared by ``rst_n``.
 
@@ -134,10 +135,13 @@ AHB-Lite slave
 
 A transfer is taken in its address phase when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high.
 IDLE and BUSY transfers get a zero-wait OKAY.
-Every other transfer has wait states: ``ahb_hreadyout`` is low while the request crosses to ``clk`` and its acknowledge returns, typically six to ten ``hclk`` cycles.
+Every other transfer has wait states, never more than 16.
+A transfer that reaches the core domain waits while its request crosses to ``clk`` and the acknowledge returns, typically five to ten ``hclk`` cycles.
 ``ahb_hburst`` and ``ahb_hprot`` are ignored, so bursts are served as single transfers.
 An ERROR response takes two cycles: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high.
+``ahb_hreadyout`` is low only in the wait states of a transfer that this slave has taken and in the first cycle of its ERROR response, and it is high in every other cycle.
 ``ahb_hrdata`` is zero in every cycle that does not complete an OKAY read.
+``hclk`` may be stopped while no transfer is in flight.
 
 A transfer ends with ERROR, and changes nothing, when any of these holds:
 
@@ -145,7 +149,7 @@ A transfer ends with ERROR, and changes nothing, when any of these holds:
 * the address is 0xA000 or above;
 * it is a program memory access, or a state file access (lane registers 0x00 to 0x1F), while ``STATUS`` shows a step running or queued;
 * it is a write of 0 or of more than 256 to ``LENGTH``;
-* the core domain is in reset, as seen through the ``hclk`` synchronizer of ``rst_n``.
+* the transfer is taken while the ``hclk`` side sees the core domain in reset (see Resets).
 
 Every other transfer ends with OKAY.
 Configuration registers other than the state file (PWL, comparators, import controls) and the cluster registers may be written while a step runs.
@@ -161,8 +165,11 @@ A ``step_start`` sampled at edge *e* is accepted unless a queued step's first in
 Instruction 0 of the step then issues in cycle max(*e* + 6, *L* + 7), where *L* is the issue cycle of the previous step's last instruction.
 Without a previous step in flight this is cycle *e* + 6.
 A step whose ``step_start`` arrives while the previous one issues is queued, and issues 7 cycles after the previous step's last instruction, so the 16-state, 4-input model (80 instructions) completes a step every 86 cycles.
-A ``step_start`` that is not accepted is ignored and sets ``STATUS`` bit 2.
-A ``step_start`` sampled while a program-memory access is in progress in the core domain is accepted, and its first instruction issues at most 3 cycles later than the rule above gives.
+A ``step_start`` that is not accepted is ignored and sets ``STATUS`` bit 2 from edge *e* + 2.
+
+A program-memory write that the core domain starts in cycle *e* or *e* + 1, before ``STATUS`` shows the step, is done first and delays instruction 0 by 1 or 2 cycles.
+No other access delays a step.
+A step delayed by such a write is not queued, so a ``step_start`` during the delay is accepted and queued behind it.
 
 ``step_done`` is high for exactly one cycle, cycle *L* + 11, where *L* is the issue cycle of the step's last instruction.
 By then the last write-back of every lane and every import that the step caused have been written.
@@ -203,14 +210,18 @@ reset        minimum length     clears
 ============ ================== ===================================================================================
 
 The minimum lengths cover at least two periods of the other clock, so each domain sees the other's reset through its two-flop synchronizer, and the crossing is clear before either side starts a new transfer.
+An ``rst_n`` first sampled low at edge *f* clears what the table lists for the top level at edge *f* + 2 and for the lanes at edge *f* + 3.
+State-file writes of cycles up to *f* + 2 therefore land, and ``bool_out`` and ``step_done`` are low from edge *f* + 2.
+The ``hclk`` side sees a change of ``rst_n`` by the fourth ``hclk`` edge after the first ``clk`` edge that samples it, and a transfer taken earlier may see either state.
 Program memories, state files and accumulators are not reset.
 The address, write data and write flag held for the crossing, and the read data held for its return, are not reset either, so an access in flight at either reset lands whole or not at all.
 
 ``rst_n`` alone:
   A step in flight is abandoned, and ``step_done`` stays low. Program memories and state entries not yet written keep their values.
-  An AHB transfer in flight ends with OKAY if its acknowledge had already reached the ``hclk`` side, and with ERROR otherwise; a write it carries has either been done whole or not at all.
-  While the ``hclk`` side sees the core domain in reset, every transfer ends with ERROR.
-  A ``step_start`` in the first cycle after ``rst_n`` rises is accepted.
+  An AHB transfer in flight ends with OKAY if its acknowledge had already reached the ``hclk`` side, and with ERROR otherwise.
+  A write that ends with OKAY has been done. A write that ends with ERROR was done before the reset acted, or is never done.
+  Every transfer taken while the ``hclk`` side sees the core domain in reset ends with ERROR.
+  A ``step_start`` sampled on the first edge at which ``rst_n`` is high is accepted. One sampled while ``rst_n`` is low is ignored and sets no ``STATUS`` bit.
 
 ``hresetn`` alone:
   The transfer in flight is abandoned without a response, as AHB-Lite provides.
@@ -331,22 +342,24 @@ Imports.
 Where requests meet
 -------------------
 
-========================================================== ===================================================================
-case                                                       outcome
-========================================================== ===================================================================
-write port 0 and write port 1 on one entry in one cycle    port 0's value is kept
-read of an entry in the cycle it is written                old value
-two imports arriving in one cycle                          both kept; written in consecutive cycles, channel order as above
-two values on one channel before the first is written      only the newer one is written
-two import channels with one destination entry             each write lands in turn; the later write is kept
-AHB access to a program memory or state file during a step ERROR, no change
-AHB access to other registers during a step                OKAY; takes effect in some cycle of the step
-any AHB access while the core domain is in reset           ERROR, no change
-``step_start`` while a step runs and none is queued        queued
-``step_start`` while a step is queued                      ignored, ``STATUS`` bit 2 set
-``step_start`` and an AHB access reach the core together   the access completes first; the step issues at most 3 cycles later
-access in flight at ``rst_n``, ``hresetn`` or both         see Resets; a write lands whole or not at all
-========================================================== ===================================================================
+=========================================================== ================================================================
+case                                                        outcome
+=========================================================== ================================================================
+write port 0 and write port 1 on one entry in one cycle     port 0's value is kept
+read of an entry in the cycle it is written                 old value
+two imports arriving in one cycle                           both kept; written in consecutive cycles, channel order as above
+two values on one channel before the first is written       only the newer one is written
+two import channels with one destination entry              each write lands in turn; the later write is kept
+AHB access to a program memory or state file during a step  ERROR, no change
+AHB access to other registers during a step                 OKAY; takes effect in some cycle of the step
+AHB access taken while the ``hclk`` side sees ``rst_n`` low ERROR, no change
+``step_start`` while a step runs and none is queued         queued
+``step_start`` while a step is queued                       ignored, ``STATUS`` bit 2 set
+``step_start`` and an AHB access reach the core together    a program-memory write started in cycle *e* or *e* + 1 (see Step
+                                                            sequencer) is done first and delays instruction 0 by 1 or 2
+                                                            cycles, and no other access delays the step
+access in flight at ``rst_n``, ``hresetn`` or both          see Resets; a write lands whole or not at all
+=========================================================== ================================================================
 
 Program rules
 -------------

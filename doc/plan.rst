@@ -176,8 +176,9 @@ Rule 1 places every read of an imported entry in a step either at most 8 instruc
 The 16-state, 4-input model reads its inputs in instructions 16 to 31, before any export of the step can land, and every row of the update uses the same inputs.
 
 Between steps the gap of 7 cycles covers a write-back but not an import.
-The exports of the previous step's last three instructions land after a queued step's first three instructions have read the state file, while an unqueued step starts later and sees them.
-Rule 2 keeps those reads apart to make queued and unqueued steps give equal results.
+A step that issues 7 cycles after the previous step's last instruction, as a queued step does, reads the state file in its first three instructions before the exports of the previous step's last three instructions have all landed.
+A step that issues 10 or more cycles after that last instruction sees them all.
+Rule 2 keeps those reads apart to make a step's result independent of how soon it follows the previous one.
 A gap long enough for every import (10 cycles) would make the step 89 cycles long, which is 11.9 million steps a second and below the requirement.
 Rule 3 is needed because the accumulators are not reset.
 
