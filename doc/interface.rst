@@ -175,7 +175,7 @@ A step delayed by such a write is not queued, so a ``step_start`` during the del
 By then the last write-back of every lane and every import that the step caused have been written.
 
 ``STATUS`` bit 0 is set from edge *e* + 2 of the accepted ``step_start`` until the end of the step's ``step_done`` cycle.
-Bit 1 is set from edge *e* + 2 of a step accepted behind another until its first line is fetched, 3 cycles before its first issue.
+Bit 1 is set from edge *e* + 2 of a step accepted behind another until its first line is fetched, 4 cycles before its first issue.
 ``STEPS`` counts ``step_done`` pulses.
 
 Export crossbar
