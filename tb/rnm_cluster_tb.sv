@@ -1849,13 +1849,89 @@ module rnm_cluster_tb;
       $display("reset round above: mode %0d offset %0d write %0d background %0d", mode, offset, write_access, background);
   endtask
 
+  // the write's address phase is taken on an hclk edge that falls in the given slot of the clk period
+  task automatic state_write_round(int offset, int slot, int slots, int lane, int number, output int response,
+                                   output bit landed);
+    logic [15:0] entry = lane_address(lane, number);
+    logic [31:0] old_value = $urandom;
+    logic [31:0] new_value = old_value ^ {8'($urandom), 24'($urandom_range(1, 32'hFF_FFFF))};
+    logic [31:0] old_view = stored_view(entry, old_value);
+    logic [31:0] new_view = stored_view(entry, new_value);
+    transfer_t written;
+    transfer_t read;
+    longint address_ps;
+    longint phase;
+    int assert_edge;
+
+    wait_all_done();
+    bus_write(entry, old_value);
+
+    // address phase two hclk edges ahead, so that rst_n can fall before it
+    hclk_align();
+    address_ps = now_ps() + 2 * HCLK_PS - HCLK_DRIVE_PS;
+    phase = (address_ps - clk_first_ps) % clk_ps;
+    while (phase * slots / clk_ps != slot) begin
+      hclk_next();
+      address_ps = now_ps() + 2 * HCLK_PS - HCLK_DRIVE_PS;
+      phase = (address_ps - clk_first_ps) % clk_ps;
+    end
+    assert_edge = clk_edge_at(address_ps) + 1 + offset;
+    batch_size = 1;
+    batch[0] = make_transfer(1'b1, entry, new_value, 3'b010);
+    batch[0].not_before_ps = now_ps() + HCLK_PS / 2;
+    fork
+      bus_transact(1);
+      core_reset_at(assert_edge, 8, 1'b0);
+    join
+    written = batch[0];
+    response = written.response;
+    landed = 1'b0;
+
+    // read-back once both sides have recovered
+    repeat (12) hclk_next();
+    batch_size = 1;
+    batch[0] = make_transfer(1'b0, entry, 32'd0, 3'b010);
+    bus_transact(0);
+    read = batch[0];
+    if (read.response != OKAY) begin
+      fail($sformatf("read-back of %04h ends %s", entry, response_name(read.response)));
+      board_forget(entry);
+    end else begin
+      if (read.rdata !== new_view && !(written.response == ERROR && read.rdata === old_view))
+        fail($sformatf("write of %08h to %04h ends %s with rst_n at clk offset %0d, address phase %0d ps after clk; reads %08h, old %08h",
+                       new_view, entry, response_name(written.response), offset, phase, read.rdata, old_view));
+      landed = read.rdata === new_view;
+      board_store(entry, read.rdata);
+    end
+  endtask
+
   task automatic test_resets();
     logic [15:0] address;
+    int response;
+    bit landed;
+    int okay_count = 0;
+    int error_count = 0;
+    int error_landed = 0;
     prepare_programs();
 
     // rst_n alone over every clk cycle of a crossing
     for (int offset = -2; offset <= 22; offset++)
       reset_round(MODE_CORE, offset, (offset + seed) % 3 != 0, (offset + seed) % 4 == 0);
+
+    // rst_n alone on a state-entry write at six clk phases an offset, from ahead of the request synchronizer
+    // to past an acknowledge of ten hclk cycles (21 clk)
+    for (int offset = -2; offset <= 22; offset++)
+      for (int slot = 0; slot < 6; slot++) begin
+        state_write_round(offset, slot, 6, (seed + offset + 3 * slot) & 7, (5 * seed + 7 * offset + 13 * slot) & 31,
+                          response, landed);
+        if (response == OKAY)
+          okay_count++;
+        else begin
+          error_count++;
+          error_landed += landed;
+        end
+      end
+    $display("state write sweep: %0d OKAY, %0d ERROR, %0d of them written", okay_count, error_count, error_landed);
 
     // hresetn alone over every hclk cycle of a crossing
     for (int offset = 1; offset <= 12; offset++)
