@@ -672,31 +672,43 @@ def pwl_compare(script):
     for lane in range(LANES):
         upper[lane] = [1000 + 37 * (8 * lane + index) for index in range(8)]
         lower[lane] = [500 - upper[lane][index] for index in range(8)]
-        script.set_thresholds(lane, upper[lane], lower[lane])
 
     # every lane gets its own PWL with unsorted breakpoints, and ten inputs that fall in
     # every segment and on one breakpoint
     extra = random.Random(17)
+    pwl = {}
     pwl_inputs = {}
     for lane in range(LANES):
         ordered = sorted(extra.sample(range(-4000000, 4000000), 8))
         breakpoints = list(ordered)
         extra.shuffle(breakpoints)
-        script.set_pwl(lane, breakpoints,
-                       extra.sample(range(-20000, 20000), 9),
-                       extra.sample(range(-2000000, 2000000), 9))
+        pwl[lane] = (breakpoints,
+                     extra.sample(range(-20000, 20000), 9),
+                     extra.sample(range(-2000000, 2000000), 9))
         edges = [-5000000] + ordered + [5000000]
         pwl_inputs[lane] = [extra.randrange(low, high) for low, high in zip(edges, edges[1:])]
         pwl_inputs[lane].append(extra.choice(ordered))
         extra.shuffle(pwl_inputs[lane])
 
-    # configuration readback and the high entries through write port 1, every lane written
-    # before any is read
+    # complements first, so every stored bit is read back at 0 and at 1
     registers = list(range(REGISTER_BREAKPOINT, REGISTER_BREAKPOINT + 8))
     registers += list(range(REGISTER_SLOPE, REGISTER_SLOPE + 9))
     registers += list(range(REGISTER_OFFSET, REGISTER_OFFSET + 9))
     registers += list(range(REGISTER_UPPER, REGISTER_UPPER + 8))
     registers += list(range(REGISTER_LOWER, REGISTER_LOWER + 8))
+    for lane in range(LANES):
+        values = [value for group in pwl[lane] + (upper[lane], lower[lane]) for value in group]
+        for register, value in zip(registers, values):
+            script.write(lane_address(lane, register), ~value)
+    for lane in range(LANES):
+        for register in registers:
+            script.read(lane_address(lane, register))
+
+    # values and readback, with the high entries through write port 1, every lane written
+    # before any is read
+    for lane in range(LANES):
+        script.set_thresholds(lane, upper[lane], lower[lane])
+        script.set_pwl(lane, *pwl[lane])
     for lane in range(LANES):
         script.write_state(lane, 30, extra.randint(MIN24, MAX24))
         script.write_state(lane, 31, extra.randint(MIN24, MAX24))

@@ -60,7 +60,7 @@ Release 1.0.1, which corrects the hand-off views, is not made yet. The main bran
 | hand-off views read back | all | 17 of 17 | `make views-check` (runs/views_1_0.rst) |
 | coverage, lines and branches | ≥ 90% | 100%, 99.5% | sign-off |
 | step cycles of the 16-state, 4-input model | ≤ 88 (12.0 steps/us) | 86 (12.3 steps/us) | sign-off (bench) |
-| mutants at the cluster, all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 20 of 20 | sign-off |
+| mutants at the cluster, all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | sign-off; runs/rnm_cluster_mutants_2.rst |
 | mutants at the lane, all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 15 of 20 at release; 30 of 30 / 19 of 20 with the later tests | sign-off; runs/rnm_lane_mutants_1.rst |
 
 The hot spots of the power-virus maps, what drew the current and what cleared each, are in runs/hot_spots.rst, and the IR maps of both workloads at both levels in `runs/ir_*.png` (runs/own_checks_ir.rst).
@@ -74,7 +74,7 @@ Open items and known weaknesses:
 - The cluster's trunk reaches the lane clock pins at 286.8 to 293.0 ps on M6 and M7 (flow, final stage), against the 240 ps planned; flat insertion and skew still meet the aims of 560 ps and 90 ps.
 - In release 1.0 one cluster pin reads 0.25 ns of data slew at SS, at the SDC's limit, and flat setup at SS is +2.3 ps against the cluster run's +10.1 ps.
 - runs/signoff.csv holds the lane's figures of the 1.0.1 attempt and the cluster's of cluster route 6.
-- Two mutants survive with no test that can reach them: at the cluster, an inverted accumulator bank index that program rule 3 hides (runs/rnm_cluster_mutants_1.rst), and at the lane, a missing reset of `access_valid` that changes only a read cut by `rst_n` (runs/rnm_lane_mutants_1.rst).
+- Three mutants survive with no test that can reach them: at the cluster, an inverted accumulator bank index that program rule 3 hides (runs/rnm_cluster_mutants_1.rst) and an AHB settle counter that wraps, which adds at most 3 wait states within the interface's 16 (runs/rnm_cluster_mutants_2.rst), and at the lane, a missing reset of `access_valid` that changes only a read cut by `rst_n` (runs/rnm_lane_mutants_1.rst).
 - The tests added for the lane's mutants came after release 1.0's commit; the bench, coverage and mutant figures of that later commit are in runs/release_1_0.rst.
 - Laying the cluster's chains by clock leaf did not lower its hold buffers (4,492 against 4,069), unlike the lane's (567 against 2,575); where the cluster's hold buffers go has not been broken down.
 - Placement guided by the plan's data flow was run at the lane and not taken (runs/rnm_lane_place_6.rst).
