@@ -7,7 +7,8 @@ CLUSTER         := build/rnm_cluster
 CLUSTER_CONFIG  := flow/cluster/config.mk
 CLUSTER_RTL     ?= $(shell jq -r '.files[]' design.json)
 CLUSTER_SDC     := constraints/func/rnm_cluster.sdc constraints/scan_shift/rnm_cluster.sdc
-CLUSTER_THREADS ?= 8
+# thread counts of the recorded runs: placement and repair results change with the count
+CLUSTER_THREADS ?= 6
 CLUSTER_ROUTE_THREADS ?= 12
 CLUSTER_ECO_THREADS ?= 6
 
@@ -104,14 +105,15 @@ cluster-place: $(CLUSTER)/place/3_place.odb
 # clock tree, repair after the tree, routing and fill
 $(eval $(call cluster_step,clock,$(CLUSTER)/repair.sig flow/cluster/clock_report.tcl flow/cluster/clock_leaves.tcl flow/cluster/strip.tcl \
   flow/cluster/chains.tcl))
-$(eval $(call cluster_step,timing,$(CLUSTER)/clock.sig flow/cluster/strip.tcl flow/cluster/clock_report.tcl))
+$(eval $(call cluster_step,timing,$(CLUSTER)/clock.sig flow/cluster/strip.tcl flow/cluster/clock_report.tcl \
+  flow/cluster/hold.tcl))
 $(eval $(call cluster_step,groute,$(CLUSTER)/timing.sig flow/cluster/clock_report.tcl flow/cluster/clock_leaves.tcl \
   flow/cluster/clock_trim.tcl flow/cluster/route_setup.tcl flow/cluster/route_layers.tcl flow/cluster/trunk_route.tcl \
-  flow/cluster/strip.tcl))
+  flow/cluster/strip.tcl flow/cluster/hold.tcl))
 $(eval $(call cluster_step,droute,$(CLUSTER)/groute.sig))
 $(eval $(call cluster_step,eco,$(CLUSTER)/droute.sig flow/cluster/extract.tcl flow/cluster/route_setup.tcl \
   flow/cluster/route_layers.tcl flow/cluster/clock_report.tcl flow/cluster/clock_leaves.tcl flow/cluster/strip.tcl \
-  flow/cluster/slew.tcl flow/cluster/trunk_spacing.tcl))
+  flow/cluster/slew.tcl flow/cluster/trunk_spacing.tcl flow/cluster/hold.tcl))
 $(eval $(call cluster_step,swap,$(CLUSTER)/eco.sig flow/cluster/extract.tcl flow/cluster/slew.tcl))
 $(eval $(call cluster_step,finish,$(CLUSTER)/swap.sig flow/cluster/clock_report.tcl))
 

@@ -4,6 +4,7 @@ read_db $cluster/route/5_2_route.odb
 source flow/cluster/route_setup.tcl
 source flow/cluster/clock_report.tcl
 source flow/cluster/strip.tcl
+source flow/cluster/hold.tcl
 source flow/cluster/slew.tcl
 set block [ord::get_db_block]
 
@@ -427,7 +428,7 @@ puts "eco: $twins buffers given a twin, [llength [slew_violators]] pins left ove
 # Setup is repaired to 12 ps, which leaves room above flat timing's margin of 5 ps.
 repair_timing -setup -setup_margin 12 -skip_buffering -skip_buffer_removal -skip_gate_cloning
 # Sign-off read +4.95 ps of hold after a margin of 5 ps here (cluster route 4), so the margin is 8 ps.
-repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+repair_hold -hold_margin 8 -max_buffer_percent 5
 
 # legalization of the new and resized cells only
 join_strip

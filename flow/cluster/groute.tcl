@@ -11,6 +11,7 @@ source flow/cluster/route_setup.tcl
 # Electrical repair first, then setup at the slow corner and hold at both, each followed by legalization and an
 # incremental route of the nets it touched.
 source flow/cluster/strip.tcl
+source flow/cluster/hold.tcl
 proc reroute {} {
   global_route -start_incremental
   join_strip
@@ -24,7 +25,7 @@ repair_design -slew_margin 20 -cap_margin 10
 reroute
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_hold -hold_margin 10 -max_buffer_percent 30
 reroute
 
 # The hold buffers and the rerouted nets move setup and slew again, so a last round repairs them again, setup and
@@ -32,7 +33,7 @@ reroute
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 5
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5 -max_buffer_percent 30
+repair_hold -hold_margin 5 -max_buffer_percent 30
 reroute
 check_placement -verbose
 

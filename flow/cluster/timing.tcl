@@ -18,10 +18,11 @@ unset_case_analysis [get_ports test_mode]
 
 # electrical, setup at the slow corner and hold at both
 source flow/cluster/strip.tcl
+source flow/cluster/hold.tcl
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_hold -hold_margin 10 -max_buffer_percent 30
 join_strip
 detailed_placement -max_displacement {100 50}
 check_placement -verbose
