@@ -358,12 +358,41 @@ foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock == 1"] {
 }
 set delayed 0
 # A BUFx2 driving 16 registers gave 96 ps of clock slew at SS, so a delay buffer with more than 6 loads is a BUFx4.
+# The early registers of a leaf are grouped within 25 um of each other, and each group takes a buffer of its own at
+# its centroid: one BUFx4 for a leaf's registers in the spine and in the Boolean strip, 80 um apart across a lane,
+# gave 135 ps of clock slew at SS on cluster route 12.
 dict for {name pins} $early {
-  set cell [expr {[llength $pins] > 6 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
-  insert_buffer -buffer_cell $cell -net $name -load_pins $pins -buffer_name clock_eco_delay_$delayed \
-    -net_name clock_eco_delay_$delayed
-  lappend rewired $name clock_eco_delay_$delayed
-  incr delayed
+  set groups {}
+  foreach pin $pins {
+    lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] x y
+    set found -1
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index 0] seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $reach} {
+        set found $index
+        break
+      }
+    }
+    if {$found < 0} {
+      lappend groups [list [list $x $y] [list [list $pin $x $y]]]
+    } else {
+      lset groups $found 1 end+1 [list $pin $x $y]
+    }
+  }
+  foreach group $groups {
+    set members [lindex $group 1]
+    set cell [expr {[llength $members] > 6 ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
+    insert_buffer -buffer_cell $cell -net $name -load_pins [lmap member $members {lindex $member 0}] \
+      -buffer_name clock_eco_delay_$delayed -net_name clock_eco_delay_$delayed
+    set x [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+    set delay_net [[sta::sta_to_db_pin [get_pins [lindex $members 0 0]]] getNet]
+    set buffer [[$delay_net getFirstOutput] getInst]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend rewired $name [$delay_net getName]
+    incr delayed
+  }
 }
 puts [format "eco: lanes' latest flop %.1f ps, floor %.1f ps, %d registers on %d leaves delayed" $lane_latest $floor \
   [llength [concat {*}[dict values $early]]] $delayed]
@@ -422,8 +451,54 @@ foreach name [slew_drivers] {
   lappend rewired $net [$twin_net getName] [[[$inst findITerm A] getNet] getName]
   incr twins
 }
+
+# repeaters on long nets
+# A buffer at its largest size with few loads that still misses the limit drives one long wire: on cluster route 12
+# two repair buffers left in the south channel by a global-route detour drove 146 um back up to the spine (282 ps at
+# sign-off). A repeater halfway to the loads' centroid takes the loads.
+set repeaters 0
+foreach name [slew_drivers] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads] || [llength $loads] >= 8} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set load_x 0
+  set load_y 0
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] at_x at_y
+    incr load_x $at_x
+    incr load_y $at_y
+  }
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] slew_repeater_$repeaters]
+  $repeater setLocation [expr {($x + $load_x / [llength $loads]) / 2}] [expr {($y + $load_y / [llength $loads]) / 2}]
+  $repeater setPlacementStatus PLACED
+  set repeated [odb::dbNet_create $block slew_repeater_net_$repeaters]
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $repeated
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $repeated
+  }
+  lappend rewired [$net getName] [$repeated getName]
+  incr repeaters
+}
 global_connect
-puts "eco: $twins buffers given a twin, [llength [slew_violators]] pins left over their limit"
+puts "eco: $twins buffers given a twin, $repeaters repeaters, [llength [slew_violators]] pins left over their limit"
 
 # Setup is repaired to 12 ps, which leaves room above flat timing's margin of 5 ps.
 repair_timing -setup -setup_margin 12 -skip_buffering -skip_buffer_removal -skip_gate_cloning
@@ -539,6 +614,35 @@ if {$violations} {
 }
 foreach blockage [concat $blockages $short_blockages] {
   odb::dbObstruction_destroy $blockage
+}
+
+# nets that the ECO's own routing set beside the trunk
+# The bands are blocked only around the nets found before routing, and the ECO's routing can set another net in one
+# (net18613 on M6 at the trunk's centre, cluster route 12). Those nets are routed once more with their bands blocked.
+set crowded [crowded_nets [trunk_bands]]
+if {[dict size $crowded]} {
+  global_route -start_incremental
+  set blockages {}
+  dict for {name parts} $crowded {
+    foreach part [lsort -unique $parts] {
+      lassign $part layer left bottom right top
+      lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top]
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: [dict size $crowded] nets beside the trunk routed once more"
+  global_route -end_incremental
+  detailed_route -output_drc $cluster/reports/eco_trunk_drc.rpt -output_maze $cluster/route/eco_trunk_maze.log \
+    -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed]} {
+    error "nets left unrouted"
+  }
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
 }
 puts "eco: [dict size [crowded_nets [trunk_bands]]] nets too near the trunk after routing"
 check_antennas -report_file $cluster/reports/eco_antennas.rpt
