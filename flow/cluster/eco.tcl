@@ -121,6 +121,8 @@ proc clock_root {net} {
   }
 }
 
+# The tree builder's dummy loads (clkload*) drive nothing, so a net that feeds one is still a leaf: the hclk leaf
+# that fed clkload7 reached registers 70 um away at 62 ps of slew at TT on cluster route 12.
 proc clock_leaf_nets {} {
   set leaves {}
   foreach pin [get_pins -of_objects [get_cells *] -filter "is_clock == 1"] {
@@ -143,7 +145,7 @@ proc clock_leaf_nets {} {
     foreach load [$net getITerms] {
       set load_inst [$load getInst]
       if {[$load isInputSignal] && [string match BUF* [[$load_inst getMaster] getName]]
-          && ![regexp {^clock_(balance|eco)_} [$load_inst getName]]} {
+          && ![regexp {^(clock_(balance|eco)_|clkload)} [$load_inst getName]]} {
         set tree 1
       }
     }
