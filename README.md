@@ -21,12 +21,17 @@ Release 1.0 (commit 280eccd) is the signed-off release. `make signoff` rebuilt t
 RTL is frozen (runs/rtl_freeze.rst) with the lane at 110.970 x 73.980 um and the cluster at 475.200 x 248.400 um, the outlines that the limits hold.
 The table below gives release 1.0's figures. Sign-off figures are the command's own; the own checks are the project's scripts (flat timing and the flat clock tree time the cluster with each lane's netlist and parasitics, while the cluster's sign-off uses the lane's Liberty views). The cluster's sign-off figures rest on the lanes' views and on the program memory's typical-only view, so they are estimates in that sense (doc/integration.rst).
 
-Release 1.0.1, which corrects the hand-off views, is not made yet. The main branch has changed since 1.0 as follows, and the first release run of 1.0.1 (commit 1241d09, runs/release_1_0_1.rst) signed off the lane but was stopped in the cluster's global-route stage at setup -391.7 ps, so the cluster on the main branch is not signed off.
+Release 1.0 acknowledges a lane-register write in the core domain's decode cycle, three registers before the write reaches the lane, and `rst_n` clears those registers. An `rst_n` that comes as the core domain takes a state-entry write can therefore end the transfer with OKAY and leave the entry unwritten. The main branch acknowledges a lane write only once it has reached its register, and `test=resets` sweeps `rst_n` over every `clk` offset of a state-entry write (it fails on release 1.0's `core_access`).
 
+Release 1.0.1, which corrects the hand-off views, is not made. The main branch has changed since 1.0 as follows:
+
+- Lane writes are acknowledged on the fifth `clk` edge after decode, as lane reads are, so a transfer that ends with OKAY has written its register; the interface document states the crossing's reset behaviour, wait states and step timing in full.
 - The lane's Liberty views are written with the cluster's clock slew at the lane's `clk` pin (40 ps at SS). With the ideal edge of release 1.0 they read the lanes' export paths 9.4 to 12.0 ps better than flat timing; now the two agree within 2.5 ps on release 1.0's layout, and `make check-boundary-paths` holds them within 3 ps (runs/rnm_cluster_boundary_1.rst). Flat timing also judges hold at SS and keeps 5 ps of setup.
 - The cluster's Liberty views carry clock tree paths measured over every clock sink with each lane's own tree added (release 1.0's SS view gave a `max_clock_tree_path` of 267.6 ps, below its minimum). Every driven net is annotated in both levels' SPEF (release 1.0 left 10 unused input ports without parasitics at each level). `make views-check` holds all three and compares the lane's GDS with its abstract.
 - The lane's `scan_shift` mode times `scan_en` (setup +4.47 ns at SS); the cluster's still holds it, see signoff/pending.
-- The cluster's flow repairs data slew to 200 ps on the global routes and 225 ps in the ECO, and a floorplan, scan and layer check of the cluster runs in `make ci` and `make signoff`.
+- The cluster's flow repairs data slew to 200 ps on the global routes and 225 ps in the ECO, repairs hold with the kit's hold cells, and a floorplan, scan and layer check of the cluster runs in `make ci` and `make signoff`. Its ECO adds repeaters on long single-load nets and delays early clock leaves in groups by place.
+
+Both levels were built again from an empty build folder with the lane-write change (cluster route 12, runs/rnm_cluster_route_12.rst). The lane's whole sign-off run gave SIGNOFF PASS (27 passed) with release 1.0's figures. The cluster's whole sign-off run gave SIGNOFF FAIL on two checks, so the cluster on the main branch is not signed off: six clock-pin slews on the `hclk` tree, up to 62.1 ps at TT against 60 ps, and three M6 spacing markers where one net runs a track below the clock trunk. Every other check passed, timing, LVS, DRC and IR included. The own checks, the view targets and the release bars were not run on this build, so the table below keeps release 1.0's figures, and route 12's cluster figures stand in the table after it.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -63,17 +68,31 @@ Release 1.0.1, which corrects the hand-off views, is not made yet. The main bran
 | mutants at the cluster, all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | sign-off; runs/rnm_cluster_mutants_2.rst |
 | mutants at the lane, all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 15 of 20 at release; 30 of 30 / 19 of 20 with the later tests | sign-off; runs/rnm_lane_mutants_1.rst |
 
+Cluster route 12 on the main branch, whole sign-off run (SIGNOFF FAIL, 27 passed; runs/rnm_cluster_route_12.rst):
+
+| target (specification) | limit | measured | source |
+|---|---|---|---|
+| cluster setup at SS, `func` and `scan_shift` | ≥ 0 | 0.0 ps, +155.9 ps | sign-off |
+| cluster hold at FF, both modes | ≥ 0 | +8.0 ps | sign-off |
+| cluster clock slew at TT | 60 ps | 62.1 ps on 6 `hclk` pins (fails) | sign-off |
+| cluster routing rules | pass | 3 M6 spacing markers beside the trunk (fails) | sign-off |
+| cluster data slew | SDC 250 ps | pass | sign-off |
+| cluster port skew of `clk` | ≤ 47.2 ps | 36.4 ps | sign-off |
+| cluster DRC, LVS | pass | pass, pass | sign-off |
+| cluster static IR drop, power virus | ≤ 2% | 1.55% (9.75 mV), 184.2 mW | sign-off |
+
 The hot spots of the power-virus maps, what drew the current and what cleared each, are in runs/hot_spots.rst, and the IR maps of both workloads at both levels in `runs/ir_*.png` (runs/own_checks_ir.rst).
 
 Open items and known weaknesses:
 
-- The first release run of 1.0.1 lost 400 ps in the cluster's global routing: wirelength 794,399 um against 708,747 um in release 1.0 for the same placement within 0.3% of HPWL, 27 overflow iterations against 10, and setup -535.2 ps before the stage's repair and -391.7 ps after it (runs/rnm_cluster_route_9.rst). The cause has not been found.
+- The cluster's global route is longer than release 1.0's for causes not found: on route 12, 773,798 um in 21 overflow iterations against 708,747 um in 10, with the overflow over the memories at the spine's centre and at the lanes' pin edges. A lane view with release 1.0's ideal clock edge congests as much, so the views are not the cause (runs/rnm_cluster_route_12.rst).
+- On route 12 the cluster fails two sign-off checks (above). The ECO's leaf rule now covers the `hclk` leaf, but has not been run, and the ECO's second routing of the net beside the trunk put it back on the same track.
 - The cluster's `scan_en` is held by case analysis in `scan_shift`, because its single 3.3 ns buffer chain reaches flops of both clocks (signoff/pending).
 - The lane's abstract leaves its 1.08 um core margin open, though no lane shape lies there; the cluster's ECO still blocks a strip where its router shorts against a lane (runs/rnm_cluster_route_7.rst, runs/rnm_cluster_route_9.rst).
 - The program memories are empty cells in the cluster's GDS, and the cluster's DRC and LVS ran without their contents.
 - The cluster's trunk reaches the lane clock pins at 286.8 to 293.0 ps on M6 and M7 (flow, final stage), against the 240 ps planned; flat insertion and skew still meet the aims of 560 ps and 90 ps.
 - In release 1.0 one cluster pin reads 0.25 ns of data slew at SS, at the SDC's limit, and flat setup at SS is +2.3 ps against the cluster run's +10.1 ps.
-- runs/signoff.csv holds the lane's figures of the 1.0.1 attempt and the cluster's of cluster route 6.
+- runs/signoff.csv holds both levels' figures from route 12's whole sign-off runs, the cluster's from a run that failed.
 - Three mutants survive with no test that can reach them: at the cluster, an inverted accumulator bank index that program rule 3 hides (runs/rnm_cluster_mutants_1.rst) and an AHB settle counter that wraps, which adds at most 3 wait states within the interface's 16 (runs/rnm_cluster_mutants_2.rst), and at the lane, a missing reset of `access_valid` that changes only a read cut by `rst_n` (runs/rnm_lane_mutants_1.rst).
 - The tests added for the lane's mutants came after release 1.0's commit; the bench, coverage and mutant figures of that later commit are in runs/release_1_0.rst.
 - Laying the cluster's chains by clock leaf did not lower its hold buffers (4,492 against 4,069), unlike the lane's (567 against 2,575); where the cluster's hold buffers go has not been broken down.
