@@ -70,11 +70,31 @@ foreach {check side} $checks {
   } else {
     lappend problems "$check: $report gives no $figure"
   }
+
+  # latch endpoints
+  # A latch that borrows reads a slack of exactly zero, and what it borrows is charged to the paths that start at
+  # it, which are judged with the rest. So latch data pins are held to zero and the other endpoints to the floor.
   set floor [expr {$check eq "setup" ? $setup_margin : 0.0}]
-  if {$worst < $floor} {
-    lappend problems [format "%s: WNS %.1f ps under %.1f ps, TNS %.1f ps" $check $worst $floor $total]
+  set latches 0
+  set missed {}
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack \
+                 -slack_max $floor] {
+    set limit $floor
+    if {[$end is_latch_check]} {
+      incr latches
+      set limit 0.0
+    }
+    set slack [sta::time_sta_ui [$end slack]]
+    if {$slack < $limit} {
+      lappend missed [format "%s at %.1f ps" [get_full_name [$end pin]] $slack]
+    }
+  }
+  if {[llength $missed]} {
+    lappend problems [format "%s: %d endpoints under their floor (%s), WNS %.1f ps, TNS %.1f ps" $check \
+      [llength $missed] [join [lrange $missed 0 4] ", "] $worst $total]
   } else {
-    puts [format "pass  flat %s %s %s: WNS %.1f ps, at least %.1f ps" $mode $corner $check $worst $floor]
+    puts [format "pass  flat %s %s %s: WNS %.1f ps, at least %.1f ps at %d latch and %.1f ps at other endpoints" \
+      $mode $corner $check $worst 0.0 $latches $floor]
   }
 }
 
