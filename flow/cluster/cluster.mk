@@ -69,6 +69,20 @@ $(CLUSTER_LANE_LEF): $(LANE_VIEWS)/abstract.sig
 
 cluster-abstract: $(CLUSTER_LANE_LEF)
 
+# The ECO's setup of the lanes' inputs at their own slew takes a second slow view with this edge at every input.
+LANE_EDGE_PS  ?= 150
+LANE_EDGE_LIB := $(LANE_VIEWS)/rnm_lane_slow_edge.lib
+
+$(LANE_VIEWS)/edge.sig: FORCE
+	@$(call signature,$@,$(LANE_ABSTRACT_ODB) $(subst %,slow,$(LANE_ABSTRACT_SPEF)) constraints/func/rnm_lane.sdc \
+	  flow/cluster/abstract.tcl flow/cluster/abstract_edge.tcl,$(LANE_EDGE_PS))
+
+$(LANE_EDGE_LIB): $(LANE_VIEWS)/edge.sig
+	mkdir -p $(LANE_VIEWS)
+	$(call cluster_stage,flow/cluster/abstract_edge.tcl,abstract_edge,ABSTRACT_CORNER=slow ABSTRACT_DIR=$(LANE_VIEWS) \
+	  LANE_ODB=$(LANE_ABSTRACT_ODB) LANE_SPEF=$(subst %,slow,$(LANE_ABSTRACT_SPEF)) LANE_SDC=constraints/func/rnm_lane.sdc \
+	  ABSTRACT_EDGE_PS=$(LANE_EDGE_PS) ABSTRACT_EDGE_LIB=$(LANE_EDGE_LIB))
+
 # floorplan, macros, grid, scan swap and placement
 cluster_step = $(CLUSTER)/$1.sig: $2 FORCE ; @$$(call signature,$$@,$2 flow/cluster/$1.tcl flow/common/open.tcl flow/cluster/open.tcl flow/cluster/geometry.tcl $(CLUSTER_CONFIG))
 $(eval $(call cluster_step,floorplan,$(CLUSTER)/synth.sig $(LANE_VIEWS)/abstract.sig))
@@ -113,7 +127,8 @@ $(eval $(call cluster_step,groute,$(CLUSTER)/timing.sig flow/cluster/clock_repor
 $(eval $(call cluster_step,droute,$(CLUSTER)/groute.sig))
 $(eval $(call cluster_step,eco,$(CLUSTER)/droute.sig flow/cluster/extract.tcl flow/cluster/route_setup.tcl \
   flow/cluster/route_layers.tcl flow/cluster/clock_report.tcl flow/cluster/clock_leaves.tcl flow/cluster/strip.tcl \
-  flow/cluster/slew.tcl flow/cluster/trunk_spacing.tcl flow/cluster/hold.tcl))
+  flow/cluster/slew.tcl flow/cluster/trunk_spacing.tcl flow/cluster/hold.tcl flow/cluster/lane_inputs.tcl \
+  $(LANE_VIEWS)/edge.sig))
 $(eval $(call cluster_step,swap,$(CLUSTER)/eco.sig flow/cluster/extract.tcl flow/cluster/slew.tcl))
 $(eval $(call cluster_step,finish,$(CLUSTER)/swap.sig flow/cluster/clock_report.tcl))
 
@@ -126,10 +141,11 @@ $(CLUSTER)/route/5_1_groute.odb: $(CLUSTER)/groute.sig | $(CLUSTER)/cts/4_2_timi
 	$(call cluster_stage,flow/cluster/groute.tcl,5_1_groute)
 $(CLUSTER)/route/5_2_route.odb: $(CLUSTER)/droute.sig | $(CLUSTER)/route/5_1_groute.odb
 	$(call cluster_stage,flow/cluster/droute.tcl,5_2_droute,THREADS=$(CLUSTER_ROUTE_THREADS))
-$(CLUSTER)/route/5_3_eco.odb: $(CLUSTER)/eco.sig | $(CLUSTER)/route/5_2_route.odb
+$(CLUSTER)/route/5_3_eco.odb: $(CLUSTER)/eco.sig | $(CLUSTER)/route/5_2_route.odb $(LANE_EDGE_LIB)
 	$(call cluster_stage,flow/cluster/extract.tcl,5_3_extract,EXTRACT_DB=$(CLUSTER)/route/5_2_route.odb \
 	  EXTRACT_SPEF=$(CLUSTER)/route/5_2_route.spef)
-	$(call cluster_stage,flow/cluster/eco.tcl,5_3_eco,THREADS=$(CLUSTER_ECO_THREADS))
+	$(call cluster_stage,flow/cluster/eco.tcl,5_3_eco,THREADS=$(CLUSTER_ECO_THREADS) LANE_EDGE_PS=$(LANE_EDGE_PS) \
+	  LANE_EDGE_LIB=$(LANE_EDGE_LIB))
 $(CLUSTER)/route/5_4_swap.odb: $(CLUSTER)/swap.sig | $(CLUSTER)/route/5_3_eco.odb
 	$(call cluster_stage,flow/cluster/extract.tcl,5_4_extract,EXTRACT_DB=$(CLUSTER)/route/5_3_eco.odb \
 	  EXTRACT_SPEF=$(CLUSTER)/route/5_3_eco.spef)

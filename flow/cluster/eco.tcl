@@ -6,6 +6,7 @@ source flow/cluster/clock_report.tcl
 source flow/cluster/strip.tcl
 source flow/cluster/hold.tcl
 source flow/cluster/slew.tcl
+source flow/cluster/lane_inputs.tcl
 set block [ord::get_db_block]
 
 # extracted parasitics
@@ -502,8 +503,12 @@ foreach name [slew_drivers] {
 global_connect
 puts "eco: $twins buffers given a twin, $repeaters repeaters, [llength [slew_violators]] pins left over their limit"
 
-# Setup is repaired to 12 ps, which leaves room above flat timing's margin of 5 ps.
-repair_timing -setup -setup_margin 12 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+# Setup is repaired to 12 ps, which leaves room above flat timing's margin of 5 ps. The lanes' input values follow
+# the slews that the first round leaves, and a second round repairs against them.
+for {set round 0} {$round < 2} {incr round} {
+  annotate_lane_inputs
+  repair_timing -setup -setup_margin 12 -skip_buffering -skip_buffer_removal -skip_gate_cloning
+}
 # Sign-off read +4.95 ps of hold after a margin of 5 ps here (cluster route 4), so the margin is 8 ps.
 repair_hold -hold_margin 8 -max_buffer_percent 5
 
@@ -540,16 +545,14 @@ foreach inst [$block getInsts] {
   }
 }
 source flow/cluster/trunk_spacing.tcl
-set crowded [crowded_nets [trunk_bands]]
 set blockages {}
-dict for {name parts} $crowded {
-  foreach part [lsort -unique $parts] {
-    lassign $part layer left bottom right top
-    lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top]
-  }
-  lappend touched $name
+foreach strip [trunk_strips] {
+  lassign $strip layer left bottom right top
+  lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top]
 }
-puts "eco: [dict size $crowded] nets too near the trunk, [llength $blockages] blockages beside it"
+set crowded [crowded_nets [trunk_bands]]
+lappend touched {*}$crowded
+puts "eco: [llength $crowded] nets too near the trunk, [llength $blockages] tracks beside it blocked"
 set touched [lsort -unique $touched]
 foreach name $touched {
   set net [$block findNet $name]
@@ -618,35 +621,7 @@ foreach blockage [concat $blockages $short_blockages] {
   odb::dbObstruction_destroy $blockage
 }
 
-# nets that the ECO's own routing set beside the trunk
-# The bands are blocked only around the nets found before routing, and the ECO's routing can set another net in one
-# (net18613 on M6 at the trunk's centre, cluster route 12). Those nets are routed once more with their bands blocked.
-set crowded [crowded_nets [trunk_bands]]
-if {[dict size $crowded]} {
-  global_route -start_incremental
-  set blockages {}
-  dict for {name parts} $crowded {
-    foreach part [lsort -unique $parts] {
-      lassign $part layer left bottom right top
-      lappend blockages [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $left $bottom $right $top]
-    }
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: [dict size $crowded] nets beside the trunk routed once more"
-  global_route -end_incremental
-  detailed_route -output_drc $cluster/reports/eco_trunk_drc.rpt -output_maze $cluster/route/eco_trunk_maze.log \
-    -drc_report_iter_step 5 -verbose 1
-  if {![design_is_routed]} {
-    error "nets left unrouted"
-  }
-  foreach blockage $blockages {
-    odb::dbObstruction_destroy $blockage
-  }
-}
-puts "eco: [dict size [crowded_nets [trunk_bands]]] nets too near the trunk after routing"
+puts "eco: [llength [crowded_nets [trunk_bands]]] nets too near the trunk after routing"
 check_antennas -report_file $cluster/reports/eco_antennas.rpt
 
 write_db $cluster/route/5_3_eco.odb
