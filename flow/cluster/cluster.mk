@@ -129,7 +129,8 @@ $(eval $(call cluster_step,eco,$(CLUSTER)/droute.sig flow/cluster/extract.tcl fl
   flow/cluster/route_layers.tcl flow/cluster/clock_report.tcl flow/cluster/clock_leaves.tcl flow/cluster/strip.tcl \
   flow/cluster/slew.tcl flow/cluster/trunk_spacing.tcl flow/cluster/hold.tcl flow/cluster/lane_inputs.tcl \
   $(LANE_VIEWS)/edge.sig))
-$(eval $(call cluster_step,swap,$(CLUSTER)/eco.sig flow/cluster/extract.tcl flow/cluster/slew.tcl))
+$(eval $(call cluster_step,swap,$(CLUSTER)/eco.sig flow/cluster/extract.tcl flow/cluster/slew.tcl \
+  flow/cluster/lane_inputs.tcl $(LANE_VIEWS)/edge.sig))
 $(eval $(call cluster_step,finish,$(CLUSTER)/swap.sig flow/cluster/clock_report.tcl))
 
 $(CLUSTER)/cts/4_1_clock.odb: $(CLUSTER)/clock.sig | $(CLUSTER)/place/3_place.odb
@@ -146,10 +147,10 @@ $(CLUSTER)/route/5_3_eco.odb: $(CLUSTER)/eco.sig | $(CLUSTER)/route/5_2_route.od
 	  EXTRACT_SPEF=$(CLUSTER)/route/5_2_route.spef)
 	$(call cluster_stage,flow/cluster/eco.tcl,5_3_eco,THREADS=$(CLUSTER_ECO_THREADS) LANE_EDGE_PS=$(LANE_EDGE_PS) \
 	  LANE_EDGE_LIB=$(LANE_EDGE_LIB))
-$(CLUSTER)/route/5_4_swap.odb: $(CLUSTER)/swap.sig | $(CLUSTER)/route/5_3_eco.odb
+$(CLUSTER)/route/5_4_swap.odb: $(CLUSTER)/swap.sig | $(CLUSTER)/route/5_3_eco.odb $(LANE_EDGE_LIB)
 	$(call cluster_stage,flow/cluster/extract.tcl,5_4_extract,EXTRACT_DB=$(CLUSTER)/route/5_3_eco.odb \
 	  EXTRACT_SPEF=$(CLUSTER)/route/5_3_eco.spef)
-	$(call cluster_stage,flow/cluster/swap.tcl,5_4_swap)
+	$(call cluster_stage,flow/cluster/swap.tcl,5_4_swap,LANE_EDGE_PS=$(LANE_EDGE_PS) LANE_EDGE_LIB=$(LANE_EDGE_LIB))
 $(CLUSTER)/final/6_final.odb: $(CLUSTER)/finish.sig | $(CLUSTER)/route/5_4_swap.odb
 	$(call cluster_stage,flow/cluster/finish.tcl,6_finish)
 

@@ -129,6 +129,10 @@ clock_figures
 # threshold swap for setup
 # The ECO's incremental routes can leave an endpoint a few ps short of its setup margin. The logic cells on the worst
 # path to each endpoint under 5 ps of slack take the next faster threshold, wires unchanged, for up to four passes.
+# The lanes' inputs are timed at their routed slew as in the ECO: a cfg_wdata path into lane 7 through one of the
+# ECO's repeaters, timed there before its wires existed, read -7.4 ps once routed (flat timing -8.2 ps).
+source flow/cluster/lane_inputs.tcl
+annotate_lane_inputs
 set faster_cells 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set paths [find_timing_paths -path_delay max -slack_max 5.0 -group_path_count 100 -endpoint_path_count 1]
@@ -156,6 +160,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 puts "swap: $faster_cells path cells to a faster threshold for setup"
+annotate_lane_inputs
 
 # worst slacks after the swaps
 # Hold is reported, not repaired: a faster threshold shortens a path by a few ps, and the ECO left every endpoint
