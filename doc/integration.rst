@@ -11,6 +11,7 @@ The cluster's figures rest partly on views of its parts.
 The cluster's sign-off times each lane by the lane's Liberty view and abstract and each program memory by the kit's view, which exists for TT only and is derated by 10% at every corner, and it counts each lane's power from the lane's own run and each memory's from that view with 5 mW added.
 Its setup, hold, clock latency, port skew, power and IR drop are therefore estimates, and the tables mark them so.
 Flat timing and the flat clock tree put the lanes' netlists and parasitics in place of their views, but still time the memories by the typical view.
+The lane's Liberty view gives each input one setup value, taken at the sharp edge of the lane's driving cell and without the 5% derate on the lane's own cells, so a path into a lane times better in the views than flat, by up to 64 ps where a long wire reaches the lane's input (runs/rnm_cluster_eco_2.rst).
 Unless a row says otherwise, figures come from release 1.0 (runs/release_1_0.rst), in which ``make signoff`` built both levels from an empty build folder and the sign-off command gave SIGNOFF PASS at both levels, in whole runs and with the release bars.
 The released lane is lane route 4 and the released cluster is cluster route 8 (runs/rnm_lane_route_4.rst, runs/rnm_cluster_route_7.rst).
 

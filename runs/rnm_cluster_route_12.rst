@@ -97,10 +97,14 @@ What was not done
 -----------------
 
 - The flow was not run again with the ECO's leaf rule for dummy loads, nor with a fix for the net beside the trunk
-  that the router accepts. A reroute of that net under a non-default rule that keeps 72 nm on M6 and M7 was started on a copy of the ECO's database and had not finished when this record was written.
+  that the router accepts. A reroute of that net under a non-default rule that keeps 72 nm on M6 and M7, on a copy
+  of the ECO's database, still had the net shorted against the trunk after 10 iterations, and it was stopped.
 - The own checks (flat timing with the ``+5 ps`` floor, flat clock tree, SLVT share, utilization, channels, IR maps),
   the view targets and ``views-check``, and the release bars were not run on this build.
 - The cause of the longer global route against release 1.0 is not known.
+
+The ECO's changes for both failures, and one for the paths into the lanes that flat timing then found, were run on
+this detailed route afterwards, and that layout passed sign-off (runs/rnm_cluster_eco_2.rst).
 
 Figures of the second sign-off run (``build/signoff/rnm_cluster``, SIGNOFF FAIL, 27 passed; runs/signoff.csv):
 

@@ -23,3 +23,4 @@ rnm_cluster_route_8,routed,0.0101,0.000,0.0078,0,0,3869,,
 rnm_cluster_route_9,global_route,-0.277,-2.030,,0,,,,
 rnm_cluster_route_10,global_route,,,,0,,,,
 rnm_cluster_route_12,routed,0.000,0.000,0.0080,0,3,3961,69.1,29622
+rnm_cluster_eco_2,routed,0.000,0.000,0.0080,0,0,3961,69.1,29623

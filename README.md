@@ -26,12 +26,12 @@ Release 1.0 acknowledges a lane-register write in the core domain's decode cycle
 Release 1.0.1, which corrects the hand-off views, is not made. The main branch has changed since 1.0 as follows:
 
 - Lane writes are acknowledged on the fifth `clk` edge after decode, as lane reads are, so a transfer that ends with OKAY has written its register; the interface document states the crossing's reset behaviour, wait states and step timing in full.
-- The lane's Liberty views are written with the cluster's clock slew at the lane's `clk` pin (40 ps at SS). With the ideal edge of release 1.0 they read the lanes' export paths 9.4 to 12.0 ps better than flat timing; now the two agree within 2.5 ps on release 1.0's layout, and `make check-boundary-paths` holds them within 3 ps (runs/rnm_cluster_boundary_1.rst). Flat timing also judges hold at SS and keeps 5 ps of setup.
+- The lane's Liberty views are written with the cluster's clock slew at the lane's `clk` pin (40 ps at SS). With the ideal edge of release 1.0 they read the lanes' export paths 9.4 to 12.0 ps better than flat timing; now the two agree within 2.5 ps on release 1.0's layout, and `make check-boundary-paths` compares them on the 20 worst paths across a lane's edge, within 3 ps (runs/rnm_cluster_boundary_1.rst). Flat timing also judges hold at SS and keeps 5 ps of setup at every endpoint but a borrowing latch, which it holds to zero.
 - The cluster's Liberty views carry clock tree paths measured over every clock sink with each lane's own tree added (release 1.0's SS view gave a `max_clock_tree_path` of 267.6 ps, below its minimum). Every driven net is annotated in both levels' SPEF (release 1.0 left 10 unused input ports without parasitics at each level). `make views-check` holds all three and compares the lane's GDS with its abstract.
 - The lane's `scan_shift` mode times `scan_en` (setup +4.47 ns at SS); the cluster's still holds it, see signoff/pending.
-- The cluster's flow repairs data slew to 200 ps on the global routes and 225 ps in the ECO, repairs hold with the kit's hold cells, and a floorplan, scan and layer check of the cluster runs in `make ci` and `make signoff`. Its ECO adds repeaters on long single-load nets and delays early clock leaves in groups by place.
+- The cluster's flow repairs data slew to 200 ps on the global routes and 225 ps in the ECO, repairs hold with the kit's hold cells, and a floorplan, scan and layer check of the cluster runs in `make ci` and `make signoff`. Its ECO adds repeaters on long single-load nets, delays early clock leaves in groups by place and blocks the tracks beside the clock trunk on M6 and M7 while it routes. The ECO and the threshold swap after it time each lane input at the slew that its pin sees, between the lane's view and a second slow view taken with a 150 ps edge, plus 20 ps for the lane's 5% derate, which the views leave out.
 
-Both levels were built again from an empty build folder with the lane-write change (cluster route 12, runs/rnm_cluster_route_12.rst). The lane's whole sign-off run gave SIGNOFF PASS (27 passed) with release 1.0's figures. The cluster's whole sign-off run gave SIGNOFF FAIL on two checks, so the cluster on the main branch is not signed off: six clock-pin slews on the `hclk` tree, up to 62.1 ps at TT against 60 ps, and three M6 spacing markers where one net runs a track below the clock trunk. Every other check passed, timing, LVS, DRC and IR included. The own checks, the view targets and the release bars were not run on this build, so the table below keeps release 1.0's figures, and route 12's cluster figures stand in the table after it.
+Both levels were built again from an empty build folder with the lane-write change (cluster route 12, runs/rnm_cluster_route_12.rst), and the lane's whole sign-off run gave SIGNOFF PASS (27 passed) with release 1.0's figures. The cluster's run failed on two checks, and flat timing read paths into the lanes up to 64 ps worse than the lanes' views did, so the cluster's ECO and threshold swap were extended and run again on route 12's detailed route (runs/rnm_cluster_eco_2.rst, commit 4b5607d). The cluster's whole sign-off run then gave SIGNOFF PASS (29 passed), and the table after release 1.0's gives its figures with the own checks of the same build. The lane-write change was taken by that new run of the flow, so it has no ECO script or patch of its own. The release bars and the view targets were not run on this build, so release 1.0 remains the released cluster.
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
@@ -68,31 +68,41 @@ Both levels were built again from an empty build folder with the lane-write chan
 | mutants at the cluster, all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 19 of 20 | sign-off; runs/rnm_cluster_mutants_2.rst |
 | mutants at the lane, all modules / control logic | 26 of 30 / 14 of 20 | 29 of 30 / 15 of 20 at release; 30 of 30 / 19 of 20 with the later tests | sign-off; runs/rnm_lane_mutants_1.rst |
 
-Cluster route 12 on the main branch, whole sign-off run (SIGNOFF FAIL, 27 passed; runs/rnm_cluster_route_12.rst):
+Cluster route 12 with ECO 2 on the main branch, whole sign-off run (SIGNOFF PASS, 29 passed; runs/rnm_cluster_eco_2.rst) and the own checks of that build:
 
 | target (specification) | limit | measured | source |
 |---|---|---|---|
-| cluster setup at SS, `func` and `scan_shift` | ≥ 0 | 0.0 ps, +155.9 ps | sign-off |
-| cluster hold at FF, both modes | ≥ 0 | +8.0 ps | sign-off |
-| cluster clock slew at TT | 60 ps | 62.1 ps on 6 `hclk` pins (fails) | sign-off |
-| cluster routing rules | pass | 3 M6 spacing markers beside the trunk (fails) | sign-off |
-| cluster data slew | SDC 250 ps | pass | sign-off |
-| cluster port skew of `clk` | ≤ 47.2 ps | 36.4 ps | sign-off |
-| cluster DRC, LVS | pass | pass, pass | sign-off |
+| cluster setup at SS, `func` and `scan_shift` | ≥ 0 | 0.0 ps (a lockup latch that borrows), +154.2 ps | sign-off |
+| cluster hold at FF (TT, SS), both modes | ≥ 0 | +8.0 ps (+23.8, +38.2) | sign-off |
+| cluster slew | SDC 250 ps; 60 ps on clock pins at TT | 232 ps at SS; 55.1 ps | sign-off |
+| cluster port skew of `clk` | ≤ 47.2 ps | 36.4 ps (FF) | sign-off |
+| cluster router violations, DRC, LVS | 0, pass, pass | 0, pass, pass | sign-off |
 | cluster static IR drop, power virus | ≤ 2% | 1.55% (9.75 mV), 184.2 mW | sign-off |
+| cluster flat timing across the hierarchy | ≥ 0 | func setup at SS 0.0 ps at 3 borrowing latches and +5.2 ps elsewhere, hold at FF +8.0 ps; scan_shift setup +154.2 ps, hold +8.0 ps | own check |
+| cluster clock insertion and skew, flat with the lanes, SS | ≤ 595 ps, ≤ 100 ps (aim 560 ps, 90 ps) | 510.3 ps, 76.9 ps | own check |
+| cluster clock insertion and skew, flat with the lanes, FF | ≤ 595 ps, ≤ 100 ps | 334.3 ps, 57.4 ps | own check |
+| SLVT share, cluster | ≤ 25% | 3.16% (0.49% flat with the lanes) | own check |
+| channels between lanes and along the edges | ≤ 12 um | 11.718 um widest | own check |
+| cluster IR drop, sustained workload | 2% (12.6 mV), the cluster's share | VDD 6.53 mV, VSS 5.65 mV, 118.9 mW | own IR flow |
+| stacked drop, lane plus cluster, at 1.25 times the power-virus power | ≤ 19 mV a rail | VDD 14.26 mV, VSS 12.86 mV | sign-off figures of both levels, added |
+| stacked drop, sustained workload, at 1.25 times its power | ≤ 19 mV a rail | VDD 9.91 mV, VSS 8.93 mV | own IR flow, both levels |
+| scan shift through every chain | all chains | lane 8 of 8, cluster 9 of 9, routed netlists | own check |
+| no control output unknown after reset (four-state) | none | none, in four reset orders | own check |
+| coverage, lines and branches; mutants, all modules / control logic | ≥ 90%; 26 of 30 / 14 of 20 | 100%, 99.5%; 29 of 30 / 19 of 20 | sign-off |
 
-The hot spots of the power-virus maps, what drew the current and what cleared each, are in runs/hot_spots.rst, and the IR maps of both workloads at both levels in `runs/ir_*.png` (runs/own_checks_ir.rst).
+The hot spots of the power-virus maps, what drew the current and what cleared each, are in runs/hot_spots.rst, and the IR maps of both workloads at both levels in `runs/ir_*.png` (runs/own_checks_ir.rst), the cluster's as ECO 2's build drew them.
 
 Open items and known weaknesses:
 
 - The cluster's global route is longer than release 1.0's for causes not found: on route 12, 773,798 um in 21 overflow iterations against 708,747 um in 10, with the overflow over the memories at the spine's centre and at the lanes' pin edges. A lane view with release 1.0's ideal clock edge congests as much, so the views are not the cause (runs/rnm_cluster_route_12.rst).
-- On route 12 the cluster fails two sign-off checks (above). The ECO's leaf rule now covers the `hclk` leaf, but has not been run, and the ECO's second routing of the net beside the trunk put it back on the same track.
+- The lanes' Liberty views give each input one setup value, taken at a sharp edge and without the lane's derate, so the cluster's sign-off times paths into the lanes better than flat timing does: on route 12 before ECO 2 by up to 64 ps, and after it `make check-boundary-paths` fails on two paths into lane 3, 52.0 and 44.9 ps better in the views, which flat timing passes with +19.4 and +22.0 ps (runs/rnm_cluster_eco_2.rst).
+- Flat `func` setup at SS is +5.2 ps outside the three borrowing lockup latches, at the own check's floor of 5 ps.
 - The cluster's `scan_en` is held by case analysis in `scan_shift`, because its single 3.3 ns buffer chain reaches flops of both clocks (signoff/pending).
 - The lane's abstract leaves its 1.08 um core margin open, though no lane shape lies there; the cluster's ECO still blocks a strip where its router shorts against a lane (runs/rnm_cluster_route_7.rst, runs/rnm_cluster_route_9.rst).
 - The program memories are empty cells in the cluster's GDS, and the cluster's DRC and LVS ran without their contents.
 - The cluster's trunk reaches the lane clock pins at 286.8 to 293.0 ps on M6 and M7 (flow, final stage), against the 240 ps planned; flat insertion and skew still meet the aims of 560 ps and 90 ps.
 - In release 1.0 one cluster pin reads 0.25 ns of data slew at SS, at the SDC's limit, and flat setup at SS is +2.3 ps against the cluster run's +10.1 ps.
-- runs/signoff.csv holds both levels' figures from route 12's whole sign-off runs, the cluster's from a run that failed.
+- runs/signoff.csv holds the lane's figures from route 12's whole sign-off run and the cluster's from ECO 2's.
 - Three mutants survive with no test that can reach them: at the cluster, an inverted accumulator bank index that program rule 3 hides (runs/rnm_cluster_mutants_1.rst) and an AHB settle counter that wraps, which adds at most 3 wait states within the interface's 16 (runs/rnm_cluster_mutants_2.rst), and at the lane, a missing reset of `access_valid` that changes only a read cut by `rst_n` (runs/rnm_lane_mutants_1.rst).
 - The tests added for the lane's mutants came after release 1.0's commit; the bench, coverage and mutant figures of that later commit are in runs/release_1_0.rst.
 - Laying the cluster's chains by clock leaf did not lower its hold buffers (4,492 against 4,069), unlike the lane's (567 against 2,575); where the cluster's hold buffers go has not been broken down.
