@@ -151,7 +151,7 @@ A transfer ends with ERROR, and changes nothing, when any of these holds:
 * it is a write of 0 or of more than 256 to ``LENGTH``;
 * the transfer is taken while the ``hclk`` side sees the core domain in reset (see Resets).
 
-Every other transfer ends with OKAY.
+Every other transfer ends with OKAY, unless a reset cuts it (see Resets).
 Configuration registers other than the state file (PWL, comparators, import controls) and the cluster registers may be written while a step runs.
 Such a write takes effect in some ``clk`` cycle of the step, and the program sees it from then on, so the order against the program's own use is free.
 
